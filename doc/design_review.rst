@@ -1,0 +1,69 @@
+Plan review
+===========
+
+The plan and the sign-off limits were reviewed before design work by readers who had only the requirements and the plan. A second reading of the plan added R9 to R11. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it. Bench runs are named as ``signoff`` names them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Eight rows with a reach of three leave no spare slot. Source row s+1 writes row s+4, which shares a slot with row s-4 while the update still reads it. Admitting row s+1 only after the release costs the predictor latency every row (about 900 cells per 1,000 cycles). Admitting it early with a measurement gap near a row end corrupts an entry that is not read yet.
+     - high
+     - Early admission with an exact hold. A candidate for row t waits until the update's last read of row t-8, the predictor stops on its registered enable, and a two-entry skid takes what is in flight. The update reads through the bank bypass.
+     - ``test=workload`` (cells_per_kcycle 1000 with three-row motion), ``test=gaps`` on the ``collisions`` case (far targets across a row end, bit-exact)
+   * - R2
+     - The block can't tell where a stripe ends. Source row 1535 of a 1,536-row stripe targets row 1537, which lands in a slot that is never cleared. Rows at the stripe's end can't drain until the next stripe arrives, so the block deadlocks if the DMA sends the next stripe's state only after this stripe's measurements.
+     - high
+     - The stripe height is a frame coefficient. Targets above row 0 or at row height or below are edge drops, and the stripe drains after its last source row, before the next stripe's first state beat is admitted.
+     - ``test=drain`` on the ``frames`` case (heights 1 to 9, motion at the top and bottom rows, next stripe's state after this stripe's last measurement)
+   * - R3
+     - The draft latency figure stopped one edge early, at the load of the posterior register rather than its transfer. A design with 17 cycles of real latency would have read 16.
+     - medium
+     - Latency is counted from the edge that transfers the measurement to the edge that transfers its posterior, with ``post_tready`` high. The pipeline reads 15.
+     - ``test=workload`` figures latency_cycles and latency_spread_cycles against their goals
+   * - R4
+     - A late commit lets a frame start on the previous frame's coefficients, and every later frame then runs one set behind without any sign. A ring reset between commit and frame start, or both resets with the core released first, do the same.
+     - high
+     - The swap is mandatory. A frame start waits at the state port until a commit is pending, waits are counted, and the acknowledge is a level in a four-phase handshake.
+     - ``test=frames`` (late commit), ``test=reset_ring`` (reset between commit and frame start), ``test=reset_both``
+   * - R5
+     - Ports accept while the logic behind them is in reset. The reset reaches leaf flops through a register tree several edges after the pin, so ``state_tready`` stays high while the skid buffer is already cleared and a completed transfer is lost.
+     - medium
+     - Port handshake registers are cleared straight from the synchroniser. The interface document gives the edge from which each port is closed and each reset's minimum length.
+     - ``test=reset_core``, ``test=reset_ring``, ``test=reset_both`` (fail on any transfer from the specified edge)
+   * - R6
+     - Clock gates push skew past 80 ps. About 60 gates each add 45 to 65 ps at SS, and a tree built below a hand-placed trunk does not balance gated against free branches.
+     - medium
+     - Gates at the first level below the trunk taps, every gated net listed for the tree builder, ungated registers behind a matched delay. A trial tree at the first placement measures insertion and skew before the outline is frozen.
+     - trial-tree run record, and the project's insertion and skew script over every sink, SRAM clock pins included
+   * - R7
+     - The SRAM pair channel is too small. A 12 um channel with 2 um halos leaves 134 um2 of rows a bank, and bypass flops, compare logic and SRAM hold buffers fill 66 to 92% of it before routing growth.
+     - medium
+     - ``wmask_in`` tied high, only hold buffers, compare and bypass select in the channel at no more than 60%, bypass and write registers above the band, and the channel width taken from the first placement.
+     - placement run record, and channel density in the CI floorplan check
+   * - R8
+     - A port budget ``ring_*`` also matched ``ring_rst_n`` and asked for a 4 ns input delay on an input bounded by a 889 ps maximum delay.
+     - medium
+     - The ring budget names ``ring_in_*`` and ``ring_out_*``. The cell ceiling stays at 100,000 because synthesis settings alone move the count by half. Insertion delay and skew stay out of the limits because the sign-off figures count registers only, so our own script measures them over every sink.
+     - ``signoff validate`` on the limits, and the first full sign-off run in both modes
+   * - R9
+     - A measurement with confidence 0 restarts the track from a meaningless disparity. An occupied entry with disparity 400 and an occluded measurement (confidence 0, disparity 0) leaves as a live track at disparity 0, which the next frame predicts and splats. An empty entry with no match creates a false track the same way.
+     - high
+     - No match never restarts. An occupied entry with age above 0 coasts (prediction out, age less one), and any other case leaves a dead state whose epoch the next frame ignores. Both are counted as no match.
+     - ``test=stream`` on the ``update`` case (confidence 0 with every age and with empty entries)
+   * - R10
+     - With uniform motion of three rows down, a registered ``meas_tready`` that rises only after the last candidate of source row s-1 is broadcast starts the update of row s-4 two cycles late. The first candidate of source row s+1 then waits for the slot, which costs two cycles every two rows (992 cells per 1,000 cycles), and a workload with smaller motion would not show it.
+     - medium
+     - ``meas_tready`` for a row rises in the cycle in which its last source row is resolved, so the update reads two cycles after the last broadcast, and the hold uses the fact that the update pipeline never stalls.
+     - ``test=workload`` with three-row motion (cells_per_kcycle 1000)
+   * - R11
+     - Ports leave reset before the logic behind them. With a two-level ring reset tree, the ring's valid register takes a word one edge after the synchroniser releases while the node logic is still in reset, so the word is lost and the rest of the message is misread. The ring has no ready signal to hold the sender.
+     - high
+     - Port registers are cleared straight from the synchroniser but released only after the last level of the reset tree. The interface document gives the first edge at which the ring accepts a word.
+     - ``test=reset_ring`` and ``test=reset_both`` (a message in the first cycle after release is ignored whole or processed whole)
