@@ -94,33 +94,33 @@ Registers
 
 Unused bits read as 0 and are ignored on write. The shadow registers have no reset value and must be written before the first commit.
 
-==========  ==============  =====  ================================================================
+==========  ==============  ======  ================================================================
 address     name            access  contents
-==========  ==============  =====  ================================================================
-0x00        ``ID``          R      16'h4B46
-0x01        ``CONTROL``     R/W    write bit 0 = 1: commit. Read: bit 0 commit pending, bit 1 acknowledge seen
-0x10-0x1F   ``TRANSFORM``   R/W    shadow ``a[0][0] a[0][1] a[0][2] t[0] ... b[0] b[1] b[2] b[3]``
-0x20        ``ORIGIN``      R/W    shadow ``origin`` [11:0]
-0x21        ``STRIDE``      R/W    shadow ``stride`` [11:0]
-0x22        ``HEIGHT``      R/W    shadow ``height`` [11:0]
-0x23        ``GATE``        R/W    shadow ``gate`` [15:0]
-0x24        ``Q11``         R/W    shadow ``q11`` [11:0]
-0x25        ``Q22``         R/W    shadow ``q22`` [11:0]
-0x26        ``P22_INIT``    R/W    shadow ``p22_init`` [11:0]
-0x27        ``EPOCH``       R/W    shadow ``epoch_current`` [0], ``epoch_previous`` [1]
-0x30        ``STALE``       R      states not predicted (epoch not ``epoch_previous``)
-0x31        ``DROP_W``      R      states dropped by the projection (w out of range)
-0x32        ``DROP_EDGE``   R      candidates off the stripe's columns or rows
-0x33        ``DROP_REACH``  R      candidates beyond the splat reach
-0x34        ``COLLISION``   R      candidates whose target entry was occupied
-0x35        ``GATE_FAIL``   R      restarts after a failed gate
-0x36        ``RESTART``     R      restarts of an empty entry
-0x37        ``NO_MATCH``    R      measurements with confidence 0
-0x38        ``COLUMN``      R      measurement column mismatches
-0x39        ``FRAMING``     R      state and measurement framing errors
-0x3A        ``WAIT``        R      frame starts that waited for a commit
-0x3B        ``FRAMES``      R      frame starts since the core reset, wrapping
-==========  ==============  =====  ================================================================
+==========  ==============  ======  ================================================================
+0x00        ``ID``          R       16'h4B46
+0x01        ``CONTROL``     R/W     write bit 0 = 1: commit. Read: bit 0 commit pending, bit 1 acknowledge seen
+0x10-0x1F   ``TRANSFORM``   R/W     shadow ``a[0][0] a[0][1] a[0][2] t[0] ... b[0] b[1] b[2] b[3]``
+0x20        ``ORIGIN``      R/W     shadow ``origin`` [11:0]
+0x21        ``STRIDE``      R/W     shadow ``stride`` [11:0]
+0x22        ``HEIGHT``      R/W     shadow ``height`` [11:0]
+0x23        ``GATE``        R/W     shadow ``gate`` [15:0]
+0x24        ``Q11``         R/W     shadow ``q11`` [11:0]
+0x25        ``Q22``         R/W     shadow ``q22`` [11:0]
+0x26        ``P22_INIT``    R/W     shadow ``p22_init`` [11:0]
+0x27        ``EPOCH``       R/W     shadow ``epoch_current`` [0], ``epoch_previous`` [1]
+0x30        ``STALE``       R       states not predicted (epoch not ``epoch_previous``)
+0x31        ``DROP_W``      R       states dropped by the projection (w out of range)
+0x32        ``DROP_EDGE``   R       candidates off the stripe's columns or rows
+0x33        ``DROP_REACH``  R       candidates beyond the splat reach
+0x34        ``COLLISION``   R       candidates whose target entry was occupied
+0x35        ``GATE_FAIL``   R       restarts after a failed gate
+0x36        ``RESTART``     R       restarts of an empty entry
+0x37        ``NO_MATCH``    R       measurements with confidence 0
+0x38        ``COLUMN``      R       measurement column mismatches
+0x39        ``FRAMING``     R       state and measurement framing errors
+0x3A        ``WAIT``        R       frame starts that waited for a commit
+0x3B        ``FRAMES``      R       frame starts since the core reset, wrapping
+==========  ==============  ======  ================================================================
 
 The counters at 0x30 to 0x3A count events between two frame starts and saturate at 65535. At each frame start the block copies them into a snapshot and clears them. The ring reads a copy of that snapshot, taken when the ring node sees the frame start's acknowledge. So after the acknowledge of frame F's start, the registers hold the counts of frame F - 1 (and ``FRAMES`` the number of frames started before frame F).
 
