@@ -47,6 +47,10 @@ All three streams are AXI4-Stream. A beat transfers at a rising ``core_clk`` edg
 
 The block keeps its own column, row and stripe counts and does not depend on ``tlast`` or ``tuser`` except at a stripe start. A state or measurement beat whose ``tlast`` or ``tuser`` disagrees with these counts is counted as a framing error and is otherwise processed as the counts say. The measurement's column field is checked the same way and a mismatch is counted as a column mismatch. The posterior stream's ``tlast`` and ``tuser`` come from the block's counts.
 
+- At a stripe start the expected ``tuser`` is 3 for the first stripe of a frame and 1 otherwise. A state beat at a stripe start with ``tuser[1]`` set starts a frame whatever its ``tuser[0]``, and the measurement stream follows the state stream's frame starts.
+- A beat counts at most one framing error, however many of its sideband bits are wrong. A measurement beat can count a framing error and a column mismatch together.
+- Every event caused by a frame's beats counts in that frame. The drain rules keep the frames apart, so the attribution is exact.
+
 State stream
 ~~~~~~~~~~~~
 

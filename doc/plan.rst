@@ -89,7 +89,7 @@ Both divides (1/w in the predictor and 1/S in the update) use the same reciproca
 #. The seed ``y0 = seed[(m >> 8) & 127]``, from a table of 128 entries, ``seed[i] = rdiv(2**24, 257 + 2*i)`` (rounded to nearest). ``seed[0] = 65281``, ``seed[127] = 32832``.
 #. One Newton step: ``p = m * y0`` (32 bits), ``e = rshift(2**32 - p, 16)`` (about 2**15), ``r = min(rshift(y0 * e, 15), 65536)``.
 
-The relative error of ``r`` is below 2**-15 over every input. For u a power of two the result is exact (r = 65536 for u = 1 << k).
+The relative error of ``r`` against 1/u is below 2**-14 over every input (about 1.7 times 2**-15 at worst, because ``m`` truncates wide inputs). For u a power of two the result is exact (r = 65536 for u = 1 << k).
 
 Predictor
 ---------
