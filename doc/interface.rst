@@ -57,7 +57,7 @@ State stream
 - The first beat of a stripe is admitted only after the last measurement beat of the previous stripe has transferred.
 - A first beat with ``tuser[1]`` set starts a frame. It is admitted only after the update pipeline is empty and a coefficient commit is pending. The block then swaps the coefficient banks and takes the counter snapshot in one cycle (Coefficient swap). A frame start that had to wait for the commit is counted.
 - The first state beat after a core reset starts a frame whatever its ``tuser``.
-- ``state_tready`` is registered and backed by a two-entry skid buffer. It falls when the predictor holds a candidate long enough to fill the skid.
+- ``state_tready`` is registered and backed by a two-entry skid buffer. It falls when the predictor holds a candidate long enough to fill the skid, and after the last beat of every stripe. It rises again once the stripe's last measurement has transferred and, at a frame start, once the commit is pending and the update pipeline is empty (15 cycles after the last measurement).
 
 Measurement stream
 ~~~~~~~~~~~~~~~~~~
@@ -77,7 +77,7 @@ With both input streams valid in every cycle and ``post_tready`` high, one poste
 Register ring
 -------------
 
-The register ring is a chain of nodes on ``ring_clk``. A word enters on ``ring_in_*`` and leaves on ``ring_out_*`` one ``ring_clk`` cycle later. A message is two words, a header and a data word, each marked by ``ring_in_valid``. The words of a message may be separated by idle cycles, but no other word may come between them.
+The register ring is a chain of nodes on ``ring_clk``. A word sampled on ``ring_in_*`` at one ``ring_clk`` edge is driven on ``ring_out_*`` after the next edge, so the next node samples it two edges after this one. A message is two words, a header and a data word, each marked by ``ring_in_valid``. The words of a message may be separated by idle cycles, but no other word may come between them.
 
 =====  ======  ===============================================================
 bits   field   use
@@ -126,7 +126,7 @@ address     name            access  contents
 0x3B        ``FRAMES``      R       frame starts since the core reset, wrapping
 ==========  ==============  ======  ================================================================
 
-The counters at 0x30 to 0x3A count events between two frame starts and saturate at 65535. At each frame start the block copies them into a snapshot and clears them. The ring reads a copy of that snapshot, taken when the ring node sees the frame start's acknowledge. So after the acknowledge of frame F's start, the registers hold the counts of frame F - 1 (and ``FRAMES`` the number of frames started before frame F).
+The counters at 0x30 to 0x3A count events between two frame starts and saturate at 65535. An event in the cycle of a swap, and a frame start's own wait, count in the frame that is ending. At each frame start the block copies them into a snapshot and clears them. The ring reads a copy of that snapshot, taken when the ring node sees the frame start's acknowledge. So after the acknowledge of frame F's start, the registers hold the counts of frame F - 1 (and ``FRAMES`` the number of frames started before frame F).
 
 Coefficient swap
 ~~~~~~~~~~~~~~~~
@@ -153,10 +153,10 @@ item                   rule
 core ports closed      no transfer on the state, measurement or posterior port completes at the 5th ``core_clk`` edge after ``core_rst_n`` falls or later, until the reset is released
 ring port closed       ``ring_out_valid`` is low from the 4th ``ring_clk`` edge after ``ring_rst_n`` falls, and ring words arriving from then on are dropped
 core ports open        ``post_tvalid`` stays low and ``state_tready`` rises only after the window clear (128 cycles) that follows the release
-ring port open         a ring word is accepted from the 8th ``ring_clk`` edge after ``ring_rst_n`` rises
+ring port open         a ring word is accepted from the 8th ``ring_clk`` edge after ``ring_rst_n`` rises. Earlier words may be dropped, so a message must lie wholly before or wholly after the opening, and the initiator sends nothing from the 3rd to the 7th edge
 =====================  ===========================================================================
 
-A core reset alone returns every core register to its reset state: streams, pipelines, window (cleared after the release), output queue, counters and snapshot. The active coefficient set is marked absent, so the first frame after the reset waits for a new commit. The ring node is unaffected. A commit that the core had not yet taken stays pending and is taken at the next frame start.
+A core reset alone returns every core register to its reset state: streams, pipelines, window (cleared after the release), output queue and counters. The snapshot keeps its contents until the next swap reloads it, because clearing it could meet the ring's copy. The active coefficient set is marked absent, so the first frame after the reset waits for a new commit. The ring node is unaffected. A commit that the core had not yet taken stays pending and is taken at the next frame start.
 
 A ring reset alone clears the ring node's message state, its commit flag and its view of the acknowledge. The shadow registers and the counter copy keep their contents. A commit that the core has not taken is withdrawn, so the next frame start waits for a new commit. Words on the ring during the reset are lost, and a message cut by it may be forwarded damaged. The core domain is unaffected, and a frame in progress completes.
 
