@@ -25,7 +25,7 @@ module kf_predict #(
 );
 
   // A candidate leaves LATENCY advancing edges after its state enters.
-  localparam int LATENCY = 14;
+  localparam int LATENCY = 15;
 
   // ROUNDED PRODUCT
   // base + rshift(M, 16) or base - rshift(M, 16), with M = (p3 << 13) + (p2 << 8) + (p1 << 4)
@@ -34,20 +34,6 @@ module kf_predict #(
   // inverted piece, and the four carries) joins the rounding constant. Every piece has its own
   // copy of the sign, and a fifth copy selects the constant, to keep the sign fanout low.
   localparam logic [35:0] PRODUCT_NEGATIVE = 36'(longint'(32768 + 4 - 1 + 8191 + 255 + 15) - (longint'(1) << 31) - (longint'(1) << 27) - (longint'(1) << 23));
-
-  function automatic logic [19:0] rounded_product(
-    input logic [35:0]      base,
-    input logic [3:0][22:0] piece,
-    input logic [4:0]       negative
-  );
-    logic [3:0][22:0] term;
-    logic [35:0]      total;
-    for (int index = 0; index < 4; index++) begin
-      term[index] = negative[index] ? ~piece[index] : piece[index];
-    end
-    total = base + (36'(term[3]) << 13) + (36'(term[2]) << 8) + (36'(term[1]) << 4) + 36'(term[0]) + (negative[4] ? PRODUCT_NEGATIVE : 36'd32768);
-    return 20'(total >> 16);
-  endfunction
 
   // STAGE CONTROL
   logic [LATENCY:0] valid;
@@ -93,8 +79,9 @@ module kf_predict #(
   end
 
   // STAGE 1: OPERANDS
-  // Each transform row (x, y, d, w) gets its own copy of column, row and disparity, so that no
-  // operand register feeds more than two multipliers. Coefficients are first used in stage 2.
+  // Each transform row (x, y, d, w) gets its own copy of column, row and disparity, so that an
+  // operand register feeds only the four nibble multipliers of one product. Coefficients are
+  // first used in stage 2.
   logic [3:0][12:0]     column_operand;
   logic [3:0][11:0]     row_operand;
   logic [3:0][12:0]     disparity_operand;
@@ -359,12 +346,16 @@ module kf_predict #(
     end
   end
 
-  // STAGE 13: ROUNDING SHIFTS
+  // STAGE 13: ROUNDING SUMS
   // x = rshift(X r_w, s) and y alike, and rshift(D r_w, s) + v, which takes v << 16 as its base.
-  logic [2:0][19:0] shifted;  // signed
+  // The high pieces with the base, and the low pieces with the rounding constant, are summed
+  // apart here and joined in stage 14.
+  logic [2:0][35:0] upper_sum;
+  logic [2:0][35:0] lower_sum;
 
-  for (genvar row = 0; row < 3; row++) begin : g_shift
-    logic [35:0] base;
+  for (genvar row = 0; row < 3; row++) begin : g_rounding_sum
+    logic [35:0]      base;
+    logic [3:0][22:0] term;
 
     if (row == 2) begin : g_rate
       assign base = 36'(signed'(side[12].rate)) << 16;
@@ -372,12 +363,30 @@ module kf_predict #(
       assign base = 36'd0;
     end
 
+    for (genvar index = 0; index < 4; index++) begin : g_term
+      assign term[index] = weighted_negative[row][index] ? ~weighted_piece[row][index] : weighted_piece[row][index];
+    end
+
     always_ff @(posedge stage_clock[13]) begin
-      shifted[row] <= rounded_product(base, weighted_piece[row], weighted_negative[row]);
+      upper_sum[row] <= base + (36'(term[3]) << 13) + (36'(term[2]) << 8);
+      lower_sum[row] <= (36'(term[1]) << 4) + 36'(term[0]) + (weighted_negative[row][4] ? PRODUCT_NEGATIVE : 36'd32768);
     end
   end
 
-  // STAGE 14: SATURATION AND OUTPUT
+  // STAGE 14: ROUNDING SHIFTS
+  logic [2:0][19:0] shifted;  // signed
+
+  for (genvar row = 0; row < 3; row++) begin : g_shift
+    logic [35:0] total;
+
+    assign total = upper_sum[row] + lower_sum[row];
+
+    always_ff @(posedge stage_clock[14]) begin
+      shifted[row] <= 20'(total >> 16);
+    end
+  end
+
+  // STAGE 15: SATURATION AND OUTPUT
   // x and y are clamped to 18 bits. Every clamped value lies off the stripe, as the unclamped
   // one does, so the edge drop is unchanged.
   logic signed [19:0] x_shifted;

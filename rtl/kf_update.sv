@@ -247,18 +247,20 @@ module kf_update #(
   end
 
   // STAGE 7: GAIN PARTIAL PRODUCTS
-  // The exponent of S is already applied, so only r_s is needed here, in three pieces.
-  logic [2:0][19:0] gain_piece_p11;
-  logic [2:0][19:0] gain_piece_p12;
+  // The exponent of S is already applied, so only r_s is needed here, cut at bits 12, 8 and 4.
+  logic [3:0][18:0] gain_piece_p11;
+  logic [3:0][18:0] gain_piece_p12;
   logic             gain_clamp;
 
   always_ff @(posedge stage_clock[7]) begin
-    gain_piece_p11[2] <= gain_p11[6] * recip_mantissa[16:12];
-    gain_piece_p11[1] <= gain_p11[6] * recip_mantissa[11:6];
-    gain_piece_p11[0] <= gain_p11[6] * recip_mantissa[5:0];
-    gain_piece_p12[2] <= gain_p12[6] * recip_mantissa[16:12];
-    gain_piece_p12[1] <= gain_p12[6] * recip_mantissa[11:6];
-    gain_piece_p12[0] <= gain_p12[6] * recip_mantissa[5:0];
+    gain_piece_p11[3] <= gain_p11[6] * recip_mantissa[16:12];
+    gain_piece_p11[2] <= gain_p11[6] * recip_mantissa[11:8];
+    gain_piece_p11[1] <= gain_p11[6] * recip_mantissa[7:4];
+    gain_piece_p11[0] <= gain_p11[6] * recip_mantissa[3:0];
+    gain_piece_p12[3] <= gain_p12[6] * recip_mantissa[16:12];
+    gain_piece_p12[2] <= gain_p12[6] * recip_mantissa[11:8];
+    gain_piece_p12[1] <= gain_p12[6] * recip_mantissa[7:4];
+    gain_piece_p12[0] <= gain_p12[6] * recip_mantissa[3:0];
     gain_clamp <= gain_saturated[6];
   end
 
@@ -273,8 +275,8 @@ module kf_update #(
   logic [17:0] rate_gain_magnitude;
   logic        covariance_negative;
 
-  assign gain_sum_p11 = (30'(gain_piece_p11[2]) << 12) + (30'(gain_piece_p11[1]) << 6) + 30'(gain_piece_p11[0]) + 30'(2048);
-  assign gain_sum_p12 = (30'(gain_piece_p12[2]) << 12) + (30'(gain_piece_p12[1]) << 6) + 30'(gain_piece_p12[0]) + 30'(2048);
+  assign gain_sum_p11 = (30'(gain_piece_p11[3]) << 12) + (30'(gain_piece_p11[2]) << 8) + (30'(gain_piece_p11[1]) << 4) + 30'(gain_piece_p11[0]) + 30'(2048);
+  assign gain_sum_p12 = (30'(gain_piece_p12[3]) << 12) + (30'(gain_piece_p12[2]) << 8) + (30'(gain_piece_p12[1]) << 4) + 30'(gain_piece_p12[0]) + 30'(2048);
   assign disparity_gain = 16'(gain_sum_p11 >> 12);
   assign rate_gain_raw = 18'(gain_sum_p12 >> 12);
   assign covariance_negative = side[7].entry[48];
