@@ -1,0 +1,15 @@
+# LIBERTY BY CORNER
+# The SRAM has only a typical view, so that view stands in at both corners.
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+define_corners slow fast
+
+foreach {corner process} {slow SS fast FF} {
+  foreach vt $::env(VT_FLAVOURS) {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
+}
