@@ -209,6 +209,15 @@ module kf_update #(
   end
 
   // STAGE 2: GATE PRODUCTS
+  // LOCAL GATE COPY
+  // The gate coefficient crosses the block from the coefficient bank, so it is registered here first.
+  // It is static within a frame and the pipeline is empty at every swap, so the cycle of lag is never seen.
+  logic [15:0] gate_local;
+
+  always_ff @(posedge clk) begin
+    gate_local <= gate;
+  end
+
   // y * y and gate * S, each in nibble pieces.
   logic [2:0][17:0] square_piece;
   logic [3:0][16:0] threshold_piece;
@@ -217,10 +226,10 @@ module kf_update #(
     square_piece[2] <= square_multiplicand * square_multiplier[12:8];
     square_piece[1] <= square_multiplicand * square_multiplier[7:4];
     square_piece[0] <= square_multiplicand * square_multiplier[3:0];
-    threshold_piece[3] <= gate[15:12] * variance_for_gate;
-    threshold_piece[2] <= gate[11:8] * variance_for_gate;
-    threshold_piece[1] <= gate[7:4] * variance_for_gate;
-    threshold_piece[0] <= gate[3:0] * variance_for_gate;
+    threshold_piece[3] <= gate_local[15:12] * variance_for_gate;
+    threshold_piece[2] <= gate_local[11:8] * variance_for_gate;
+    threshold_piece[1] <= gate_local[7:4] * variance_for_gate;
+    threshold_piece[0] <= gate_local[3:0] * variance_for_gate;
   end
 
   // STAGE 3: GATE SUMS
