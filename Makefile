@@ -29,9 +29,10 @@ OPENROAD_RUN = FLOW_DIR=$(FLOW_PATH) SYNTH_DIR=$(SYNTH_DIR) NUM_CORES=$(NUM_CORE
 
 # STAGE INPUTS
 SYNTH_INPUTS     = $(RTL_FILES) flow/config.mk constraints/func.sdc
-FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl $(SYNTH_DIR)/1_2_yosys.v
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl $(SYNTH_DIR)/1_2_yosys.v
 PDN_INPUTS       = flow/pdn.tcl $(FLOW_DIR)/floorplan.odb
-PLACE_INPUTS     = flow/place.tcl flow/pins.tcl flow/libraries.tcl constraints/func.sdc $(FLOW_DIR)/pdn.odb
+CTS_INPUTS       = flow/cts.tcl flow/clock_report.tcl flow/channel_fill.tcl flow/libraries.tcl constraints/func.sdc $(FLOW_DIR)/place.odb
+PLACE_INPUTS     = flow/place.tcl flow/scan_stitch.tcl flow/channel_fill.tcl flow/pins.tcl flow/libraries.tcl constraints/func.sdc $(FLOW_DIR)/pdn.odb
 
 # A stage runs again only when the hash of its inputs, settings included, differs from the one it last finished with.
 # $(1) stage, $(2) input files, $(3) settings, $(4) output, $(5) command
@@ -47,7 +48,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place clean
+.PHONY: synth floorplan pdn place cts clock_report picture check ci clean
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(DONT_USE_CELLS),$(SYNTH_DIR)/1_synth.odb,\
@@ -66,5 +67,32 @@ place: pdn
 	$(call stage,place,$(PLACE_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS),$(FLOW_DIR)/place.odb,\
 	  $(OPENROAD_RUN) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/logs/place.log)
 
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS),$(FLOW_DIR)/cts.odb,\
+	  $(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/logs/cts.log)
+
+# CLOCK AND LAYOUT CHECKS
+CLOCK_DB   ?= $(FLOW_DIR)/cts.odb
+PICTURE_DB ?= $(firstword $(wildcard $(FLOW_DIR)/cts.odb) $(FLOW_DIR)/place.odb)
+
+clock_report:
+	CLOCK_DB=$(abspath $(CLOCK_DB)) $(OPENROAD_RUN) flow/clock_report.tcl
+
+picture:
+	mkdir -p $(FLOW_DIR)/reports
+	PICTURE_DB=$(abspath $(PICTURE_DB)) PICTURE_DEF=$(FLOW_PATH)/reports/layout.def \
+	  openroad -no_init -no_splash -exit flow/picture.tcl
+	$(PYTHON_EXE) flow/picture.py $(FLOW_DIR)/reports/layout.def $(FLOW_DIR)/reports/layout.png
+
+# Floorplan and scan targets on a placed database
+CHECK_DB ?= $(FLOW_DIR)/place.odb
+
+check:
+	CHECK_DB=$(abspath $(CHECK_DB)) openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+
 clean:
 	rm -rf $(FLOW_DIR)
+
+# LANDING CHECKS
+ci:
+	scripts/ci.sh

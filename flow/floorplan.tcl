@@ -3,6 +3,10 @@ read_db $::env(SYNTH_DIR)/1_synth.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# SCAN FLOPS
+# The swap comes first, so the outline is sized on the scan flops.
+source [file dirname [info script]]/scan_replace.tcl
+
 # CELL AREA
 set cell_area 0.0
 set macro_area 0.0

@@ -24,10 +24,20 @@ source [file dirname [info script]]/pins.tcl
 global_placement -skip_io -density 0.60
 place_block_pins
 global_placement -timing_driven -routability_driven -density 0.60
+
+# SCAN CHAINS
+# Chains are stitched on the final global placement, so scan nets play no part in it. Stitched after
+# the first pass instead, they held the cells to that pass's arrangement and pulled the blocks away
+# from their pins. Lockup latches and scan-out buffers start on the flop before them.
+source [file dirname [info script]]/scan_stitch.tcl
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
+# repair_design passes over nets held by case analysis, which would leave scan_en driving every scan
+# flop unbuffered. The two test inputs are freed while it runs, then held again.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 
 # DETAILED PLACEMENT
@@ -54,32 +64,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::report [format "Standard cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
 
-# Channel fill: cell area over the row area between the halos of each SRAM pair, blocked middle included
-set block [ord::get_db_block]
-set sram_boxes {}
+# CHANNEL FILL
+source [file dirname [info script]]/channel_fill.tcl
+
+# SUPPLY CONNECTIONS
+# Repair buffers, split ties, scan buffers and lockup latches came after the grid's global_connect.
+global_connect
+set unconnected 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
-    set box [$inst getBBox]
-    lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set sram_boxes [lsort -integer -index 0 $sram_boxes]
-set halo [ord::microns_to_dbu 2.0]
-foreach {left right} $sram_boxes {
-  set x0 [expr {[lindex $left 2] + $halo}]
-  set x1 [expr {[lindex $right 0] - $halo}]
-  set y0 [lindex $left 1]
-  set y1 [lindex $left 3]
-  set cell_area 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE"} continue
-    set box [$inst getBBox]
-    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
-      incr cell_area [expr {[$box getDX] * [$box getDY]}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
     }
   }
-  utl::report [format "Channel %.2f-%.2f um: %.1f%% full" [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1] \
-    [expr {100.0 * $cell_area / (double($x1 - $x0) * ($y1 - $y0))}]]
+}
+if {$unconnected > 0} {
+  utl::error FLW 30 "$unconnected supply pins are unconnected"
 }
 
 write_db $::env(FLOW_DIR)/place.odb
