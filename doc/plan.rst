@@ -248,4 +248,10 @@ Clocks, resets and test
 Floorplan
 ---------
 
-To be completed from the first synthesis. The outline is a rectangle 3:2 wide at 54% utilization, fixed at RTL freeze. The eight SRAMs stand along the south edge, flush with the core edge, in four mirrored pairs whose pin edges face a shared channel. The predictor is placed under the state pins in the north-west, the update under the measurement and posterior pins in the north-east, and the resolver, active coefficients and read select between them above the band. The ring node sits on the east edge. ``core_clk`` enters at the south-west corner.
+The outline is a rectangle 3:2 wide at 54% utilization. The floorplan stage derives it from the synthesized netlist after the scan flop swap. The first placed run with scan had 9,788 um2 of standard cells and 2,247 um2 of SRAM (eight 8.36 x 33.6 um macros), so the core is (9,788 + 2,247) / 0.54 = 22,287 um2, rounded up to 183.17 x 123.12 um on the site and track grid (1.728 um wide, 2.16 um tall steps). The die adds one step on each side, 186.62 x 127.44 um. The outline is fixed at RTL freeze.
+
+- The eight SRAMs stand along the south edge, flush with the core edge, in four pairs. The left SRAM of each pair is mirrored, so both pin edges face a 14 um channel between them, and the pairs stand back to back. The band is centred, about 123 um wide and 34 um high. Each SRAM has a 2 um halo, and the middle 40% of each channel is blocked, so only the bank's compare, bypass select and the SRAM input hold buffers are placed there. The first placement filled the channels to 29% to 30%, against a limit of 60%.
+- The predictor is placed under the state pins in the north-west, the update under the measurement and posterior pins in the north-east, and the resolver, active coefficients and read select between them above the band. The ring node sits on the east edge.
+- ``core_clk`` and ``core_rst_n`` enter on the west edge at the south-west corner. Scan and test pins are on the west edge, the ring on the east edge, and the three streams on the north edge in thirds.
+- Signals are routed on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps under the M9 straps, and an M8 and M9 mesh at a 21.6 um pitch whose M9 straps are the block's supply pins. M5 straps cross each SRAM's M4 supply stripes.
+- The clock tree target is at most 350 ps insertion and 80 ps skew over every sink, SRAM clock pins included, at every corner. The SRAM clock pins are taken off before the tree and fed from the register tree afterwards.

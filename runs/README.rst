@@ -1,0 +1,96 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. WNS and TNS are setup at the SS corner from ``place.tcl``'s report (ideal clocks, placement parasitics, 5% OCV, 27 ps uncertainty), area is ``report_design_area``. Hold, overflow and DRC are blank until a run reaches the tree and routing. The records beside this file explain the runs that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - scan
+     - WNS ps
+     - TNS ps
+     - hold ps
+     - overflow
+     - DRC
+     - area um2 (util.)
+     - record
+   * - place-1
+     - before the predictor rework
+     - placement
+     - no
+     - -35
+     - -768
+     -
+     -
+     -
+     - 11,001 (54%)
+     - placement.rst
+   * - place-2
+     - predictor rounding in one stage
+     - placement
+     - no
+     - -453
+     - -34,452
+     -
+     -
+     -
+     - 11,100 (55%)
+     - placement.rst
+   * - place-3
+     - 6a91426 with predictor and update splits
+     - placement
+     - no
+     - +7.7
+     - 0
+     -
+     -
+     -
+     - about 11,300 (54%)
+     - placement.rst
+   * - place-4
+     - same, scan scripts mid-edit
+     - placement
+     - yes
+     - -62.9
+     - -263
+     -
+     -
+     -
+     - 12,102 (54%)
+     - placement.rst
+   * - place-5
+     - 7f0929f (local gate copy)
+     - placement
+     - no
+     - +6.2
+     - 0
+     -
+     -
+     -
+     - 11,317 (54%)
+     - placement.rst
+   * - place-6
+     - 7f0929f
+     - placement
+     - yes
+     - -11.67
+     - -22.48
+     -
+     -
+     -
+     - 12,329 (55%)
+     - placement.rst
+   * - cts-trial
+     - 7f0929f, before scan
+     - trial tree
+     - no
+     - -82.6
+     - -1,548
+     - -71.4 (FF)
+     -
+     -
+     -
+     - clock_tree_trial.rst
