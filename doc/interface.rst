@@ -156,7 +156,7 @@ core ports open        ``post_tvalid`` stays low and ``state_tready`` rises only
 ring port open         a ring word is accepted from the 8th ``ring_clk`` edge after ``ring_rst_n`` rises. Earlier words may be dropped, so a message must lie wholly before or wholly after the opening, and the initiator sends nothing from the 3rd to the 7th edge
 =====================  ===========================================================================
 
-A core reset alone returns every core register to its reset state: streams, pipelines, window (cleared after the release), output queue and counters. The snapshot keeps its contents until the next swap reloads it, because clearing it could meet the ring's copy. The active coefficient set is marked absent, so the first frame after the reset waits for a new commit. The ring node is unaffected. A commit that the core had not yet taken stays pending and is taken at the next frame start.
+A core reset alone returns every core register to its reset state: streams, pipelines, window (cleared after the release), output queue and counters. The snapshot keeps its contents until the next swap reloads it, because clearing it could meet the ring's copy. The active coefficient set is marked absent, so the first frame after the reset waits for a new commit. The ring node is unaffected. A commit that the core had not yet taken stays pending and is taken at the next frame start. If a core reset follows a swap before the ring node has seen its acknowledge, the commit also stays pending, and the first frame after the reset takes the same set again.
 
 A ring reset alone clears the ring node's message state, its commit flag and its view of the acknowledge. The shadow registers and the counter copy keep their contents. A commit that the core has not taken is withdrawn, so the next frame start waits for a new commit. Words on the ring during the reset are lost, and a message cut by it may be forwarded damaged. The core domain is unaffected, and a frame in progress completes.
 

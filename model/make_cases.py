@@ -21,13 +21,27 @@ def div_round(numerator, denominator):
     return sign * ((2 * numerator + denominator) // (2 * denominator))
 
 
-def motion(centre, matrix, shift=(0, 0), disparity=UNIT):
-    """Transform rows 0 to 2 for x' = M (x - centre) + centre + shift, with M in Q1.14."""
+def motion(centre, matrix, shift=(0, 0), disparity=UNIT, parallax=(0, 0)):
+    """Transform rows 0 to 2 for x' = M (x - centre) + centre + shift + parallax d.
+
+    M is in Q1.14, and parallax is the column and row shift per pixel of disparity (Q1.14), as
+    a sideways or vertical move of the camera gives.
+    """
     (a00, a01), (a10, a11) = matrix
     cx, cy = centre
     t0 = shift[0] + div_round(((UNIT - a00) * cx - a01 * cy) * 16, UNIT)
     t1 = shift[1] + div_round((-a10 * cx + (UNIT - a11) * cy) * 16, UNIT)
-    return ((a00, a01, 0), (a10, a11, 0), (0, 0, disparity)), (t0, t1, 0)
+    return ((a00, a01, parallax[0]), (a10, a11, parallax[1]), (0, 0, disparity)), (t0, t1, 0)
+
+
+def approach_parallax(centre, rate):
+    """Parallax that keeps centre in place when b[2] = rate, so x' = centre + (x - centre) / w.
+
+    A forward move gives w = 1 + rate d with rate < 0. The numerator then needs centre (w - 1),
+    which is centre rate / 256 in parallax units.
+    """
+    cx, cy = centre
+    return div_round(cx * rate, 256), div_round(cy * rate, 256)
 
 
 def rotation(scale, sine):
@@ -260,7 +274,7 @@ def tied_states(rng, coeff):
         row, column = divmod(index, COLUMNS)
         key = (row // 2, column // 2)
         if key not in blocks:
-            blocks[key] = (rng.randint(500, 5000), rng.choice([-1, 1]) * rng.randint(1, 60))
+            blocks[key] = (rng.randint(16, 8176), rng.choice([-1, 1]) * rng.randint(1, 60))
         d, v = blocks[key]
         states.append(live_state(coeff, d, v, p11=rng.randint(16, 800), p12=rng.randint(-80, 80),
                                  p22=rng.randint(4, 300), age=rng.randrange(4)))
@@ -273,16 +287,20 @@ def collisions():
     layout = dict(origin=200, stride=40, height=12, gate=4096, q11=5, q22=2, p22_init=300)
     rule = mixed_rule(no_match=0.03, fail=0.05)
     frames = [
-        # contraction with a slight turn
-        dict(motion=motion(centre, rotation(13926, 328), disparity=13926), b=(0, 0, 0, UNIT)),
-        # expansion across, contraction down, with shear
-        dict(motion=motion(centre, ((19661, 1638), (0, 13926)), disparity=19661),
+        # contraction with a slight turn, and a sideways move
+        dict(motion=motion(centre, rotation(13926, 328), disparity=13926, parallax=(-246, 0)),
              b=(0, 0, 0, UNIT)),
-        # contraction, turn and far move to the left
-        dict(motion=motion(centre, rotation(14746, 819), shift=(-60 * 16, 16)),
-             b=(3, 0, -40, UNIT)),
-        # horizontal contraction, rows sloping across, far move to the right
-        dict(motion=motion(centre, ((14746, 0), (-492, UNIT)), shift=(50 * 16, -2 * 16)),
+        # expansion across, contraction down, with shear, and a move sideways and up
+        dict(motion=motion(centre, ((19661, 1638), (0, 13926)), disparity=19661,
+                           parallax=(160, 20)),
+             b=(0, 0, 0, UNIT)),
+        # contraction, turn and far move to the left, with a forward move in w
+        dict(motion=motion(centre, rotation(14746, 819), shift=(-60 * 16, 16),
+                           parallax=approach_parallax(centre, -300)),
+             b=(3, 0, -300, UNIT)),
+        # horizontal contraction, rows sloping across, far move to the right, sideways and down
+        dict(motion=motion(centre, ((14746, 0), (-492, UNIT)), shift=(50 * 16, -2 * 16),
+                           parallax=(-120, -12)),
              b=(0, 200, 0, UNIT)),
     ]
     for number, frame in enumerate(frames):
@@ -356,6 +374,25 @@ def drops():
             d = rng.choice([4095, 4096, 4094, 4097, rng.randrange(8192), rng.randint(3000, 5200)])
             states.append(live_state(case.coeff, d, rng.randint(-20, 20), p11=100, age=3))
         case.stripe(states, rule)
+
+    # Projection clamps. Columns and rows both map to -2 c and disparities to 2 c, with w = 0.6.
+    # X and Y reach their clamp at -131072 and D at 131071, and x and y pass theirs after the
+    # divide. Every target is an edge drop.
+    case.frame(coefficients(a=((-32768, 0, 0), (-32768, 0, 0), (32767, 0, 0)), b=(0, 0, 0, 9830),
+                            origin=4095, stride=128, height=1, epoch_current=0, epoch_previous=1))
+    case.stripe([live_state(case.coeff, rng.randrange(8192)) for _ in range(COLUMNS)], rule)
+
+    # Counter saturation. In one stripe of 520 rows every state is stale and every measurement
+    # has confidence 0 and a wrong column, and every beat of both streams has a wrong tlast, so
+    # STALE, NO_MATCH, COLUMN and FRAMING pass 65535 within the frame. The flush frame reads them.
+    case.frame(coefficients(origin=0, stride=128, height=520, epoch_current=1, epoch_previous=0))
+    first = len(case.meas_beats)
+    states = [stale_state(rng, case.coeff) for _ in range(case.coeff.height * COLUMNS)]
+    case.stripe(states, lambda rng, coeff, entry: (rng.randrange(8192), 0))
+    for index in range(first, len(case.meas_beats)):
+        column = (index % COLUMNS + rng.randint(1, COLUMNS - 1)) % COLUMNS
+        case.plant("state", index, last=1 - case.state_beats[index].last)
+        case.plant("meas", index, last=1 - case.meas_beats[index].last, column=column)
 
     case.flush()
     return case
@@ -556,9 +593,14 @@ def random_case():
                   [rng.randint(-160, 160), UNIT + rng.randint(-160, 160)]]
         centre = (origin + stride + 64, height // 2)
         shift = (rng.randint(-20 * 16, 20 * 16), rng.randint(-3 * 16, 3 * 16))
-        a, t = motion(centre, matrix, shift, disparity=UNIT + rng.randint(-300, 300))
-        b = (rng.randint(-2, 2), rng.randint(-20, 20), rng.randint(-30, 30),
-             UNIT + rng.randint(-20, 20))
+
+        # forward or backward move, and a sideways and vertical one
+        rate = rng.randint(-300, 300)
+        steady = approach_parallax(centre, rate)
+        parallax = (steady[0] + rng.randint(-300, 300), steady[1] + rng.randint(-24, 24))
+        a, t = motion(centre, matrix, shift, disparity=UNIT + rng.randint(-300, 300),
+                      parallax=parallax)
+        b = (rng.randint(-2, 2), rng.randint(-20, 20), rate, UNIT + rng.randint(-20, 20))
         case.frame(coefficients(a=a, t=t, b=b, origin=origin, stride=stride, height=height,
                                 gate=rng.randint(256, 8192), q11=rng.randrange(64),
                                 q22=rng.randrange(16), p22_init=rng.randrange(4096),

@@ -3,7 +3,7 @@
 module hollyhock_kf_tb;
 
   // LIMITS
-  localparam int CASE_DEPTH        = 65536;
+  localparam int CASE_DEPTH        = 131072;
   localparam int FRAME_LIMIT       = 64;
   localparam int STRIPE_LIMIT      = 2048;
   localparam int ERROR_PRINT_LIMIT = 12;

@@ -16,8 +16,8 @@ Figures come from commit c330715 unless the run says otherwise. Runs are describ
 | measurement to posterior latency | at most 16 cycles | 15 | bench `test=workload` |
 | latency spread over cells | 0 | 0 | bench `test=workload` |
 | bench, 12 runs, bit-exact with the model | pass | pass | `signoff --only lock,design,bench` |
-| coverage of lines and branches | 90% | pass | `signoff --only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | pass | `signoff --only mutants` |
+| coverage of lines and branches | 90% | 99.5% and 98.8% | `signoff --only coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff --only mutants` |
 | setup at SS, placed with scan | within 5% of the period before the tree | -11.67 ps (TNS -22.48 ps) | place-6 |
 | setup and hold at SS and FF, routed | met | not run | |
 | insertion delay, every sink | at most 350 ps | 366.8 ps at SS (trial tree, before scan) | cts-trial |
