@@ -8,7 +8,7 @@ The design is **not signed off**. It is placed with scan, and a trial clock tree
 
 ## Targets
 
-Figures come from commit c330715 unless the run says otherwise. Runs are described under [runs/](runs/README.rst).
+Figures come from the runs named in each row, all on the RTL of commit 7f0929f. The flow figures come from the scripts of commit c330715, and the bench, coverage and mutant figures from the cases of commit 1fb9141. Runs are described under [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -47,7 +47,7 @@ The tools are those installed on the machine: `signoff` (the sign-off command, w
 
 | command | does |
 |---|---|
-| `bash .ci/run` | installs pytest if missing and runs `make ci`, the landing checks (the test command) |
+| `bash .ci/run` | installs pytest if missing and runs `make ci`, the landing checks (the test command, about 22 minutes on 12 threads) |
 | `make ci` | model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, `make place`, `signoff run --early` on the placed database, `make check` |
 | `make synth`, `floorplan`, `pdn`, `place` | the flow stages, each redone only when the content of its inputs changes |
 | `make cts`, `clock_report`, `picture` | trial clock tree, insertion and skew over every sink, layout picture |
