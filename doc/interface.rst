@@ -38,7 +38,7 @@ port                   dir    width       clock     use
 ``scan_out``           out    12                    scan chain outputs
 =====================  =====  ==========  ========  ===================================================
 
-Every input meets a register and every output leaves one. ``tuser[1]`` comes only with ``tuser[0]``. ``scan_out`` is driven low in the RTL and joined to the chains after placement.
+Every output leaves a register. Every input reaches registers through a few gates at most and never a clock gate's enable. A stream's ``tvalid`` and ``post_tready`` select the next value of the handshake counters and of the port's data registers, which therefore load in the same edge as the transfer. ``tuser[1]`` comes only with ``tuser[0]``. ``scan_out`` is driven low in the RTL and joined to the chains after placement.
 
 Streams
 -------

@@ -243,12 +243,13 @@ Clocks, resets and test
 - Port handshake registers close first and open last. They take the reset straight from the synchroniser when it asserts, and are released only after the last level of the reset tree has released. The interface document gives the edges.
 - Modes: ``func`` (both clocks at speed, ``scan_en`` and ``test_mode`` at 0) and ``shift`` (both clocks at 10 ns from one tester source, in phase, ``scan_en`` and ``test_mode`` at 1).
 - Full scan in 12 chains balanced to one flop, inserted after placement by our own script. The scan flop (SDFH) has only an inverted output, so chains invert along their length. A chain that passes from one clock to the other does so through a lockup latch. No chain ends on a synchroniser's first stage.
+- Register fanout is held to 24 sinks, counted through buffers and inverters, by copies made after global placement rather than in the RTL. A register whose output reaches more than 20 sinks gets copies next to its loads, at most 16 sinks each, with an inverter per copy where the loads took the inverted output. Synchroniser stages are never copied. The copies join the scan chains like any other flop.
 - Clock gating: ``kf_clock_gate`` on each pipeline stage's data registers, enabled by the stage's valid (and the predictor's advance), and on the coefficient banks. Every gate takes ``test_mode`` on its test enable.
 
 Floorplan
 ---------
 
-The outline is a rectangle 3:2 wide at 54% utilization. The floorplan stage derives it from the synthesized netlist after the scan flop swap. The first placed run with scan had 9,788 um2 of standard cells and 2,247 um2 of SRAM (eight 8.36 x 33.6 um macros), so the core is (9,788 + 2,247) / 0.54 = 22,287 um2, rounded up to 183.17 x 123.12 um on the site and track grid (1.728 um wide, 2.16 um tall steps). The die adds one step on each side, 186.62 x 127.44 um. The outline is fixed at RTL freeze.
+The outline is a rectangle 3:2 wide at 54% utilization. The floorplan stage derives it from the synthesized netlist after the scan flop swap. The first placed run with scan had 9,788 um2 of standard cells and 2,247 um2 of SRAM (eight 8.36 x 33.6 um macros), so the core is (9,788 + 2,247) / 0.54 = 22,287 um2, rounded up to 183.17 x 123.12 um on the site and track grid (1.728 um wide, 2.16 um tall steps). The die adds one step on each side, 186.62 x 127.44 um. The RTL is frozen, and with it this outline: the floorplan stage now takes the core size as a constant and stops if the netlist fills it to less than 51% or more than 57%. The frozen RTL's netlist fills 53.4% at the floorplan.
 
 - The eight SRAMs stand along the south edge, flush with the core edge, in four pairs. The left SRAM of each pair is mirrored, so both pin edges face a 14 um channel between them, and the pairs stand back to back. The band is centred, about 123 um wide and 34 um high. Each SRAM has a 2 um halo, and the middle 40% of each channel is blocked, so only the bank's compare, bypass select and the SRAM input hold buffers are placed there. The first placement filled the channels to 29% to 30%, against a limit of 60%.
 - The predictor is placed under the state pins in the north-west, the update under the measurement and posterior pins in the north-east, and the resolver, active coefficients and read select between them above the band. The ring node sits on the east edge.

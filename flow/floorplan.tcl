@@ -27,20 +27,26 @@ if {[llength $srams] != 8} {
 }
 
 # OUTLINE
-# The core is 3:2 wide at 54% utilization. Its width snaps to 1.728 um, a whole number of sites and of every
-# vertical track pitch, and its height to 2.16 um, eight rows and a whole number of M4 and M8 pitches.
-set utilization 0.54
+# The outline was sized at RTL freeze from the scan netlist, 3:2 wide at 54% utilization, with the width on
+# a 1.728 um step (whole sites and vertical track pitches) and the height on a 2.16 um step (eight rows, whole
+# M4 and M8 pitches). It is now fixed, and a netlist that no longer fits it within three points stops the flow.
+set core_width 183.168
+set core_height 123.120
 set width_grid 1.728
 set height_grid 2.16
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * 1.5) / $width_grid) * $width_grid}]
-set core_height [expr {ceil($core_width / 1.5 / $height_grid) * $height_grid}]
+set utilization 0.54
+set filled [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($filled - $utilization) > 0.03} {
+  utl::error FLW 2 [format "netlist fills %.1f%% of the frozen core, against %.0f%%" [expr {100 * $filled}] \
+    [expr {100 * $utilization}]]
+}
 set margin_x $width_grid
 set margin_y $height_grid
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 utl::report [format "Cell area %.1f um2, SRAM area %.1f um2" $cell_area $macro_area]
-utl::report [format "Core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+utl::report [format "Core %.3f x %.3f um, die %.3f x %.3f um, %.1f%% filled at the floorplan" $core_width $core_height \
+  $die_width $die_height [expr {100 * $filled}]]
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \

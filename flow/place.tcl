@@ -25,6 +25,11 @@ global_placement -skip_io -density 0.60
 place_block_pins
 global_placement -timing_driven -routability_driven -density 0.60
 
+# REGISTER COPIES
+# Registers whose outputs reach more than 20 sinks are copied next to their loads, on the placed netlist, so
+# each copy sits where its sinks are.
+source [file dirname [info script]]/clone_registers.tcl
+
 # SCAN CHAINS
 # Chains are stitched on the final global placement, so scan nets play no part in it. Stitched after
 # the first pass instead, they held the cells to that pass's arrangement and pulled the blocks away

@@ -127,6 +127,24 @@ dict for {clock flops} $flops_by_clock {
     }
     incr index
   }
+
+  # The segment must lie inside one chain with a core flop on each side, so that no chain starts or ends
+  # on another clock's flop, where scan_in or scan_out would meet that clock's registers.
+  set total [expr {[llength $order] + [llength $segment]}]
+  set start 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set end [expr {$start + $total / $chain_count + ($chain < $total % $chain_count ? 1 : 0) - 1}]
+    if {$nearest <= $end} break
+    set start [expr {$end + 1}]
+  }
+  set latest [expr {$end - [llength $segment] - 2}]
+  if {$latest < $start + 2} {
+    utl::error FLW 22 "the $clock segment of [llength $segment] flops is longer than a chain"
+  }
+  set nearest [expr {min(max($nearest, $start + 2), $latest)}]
+  while {[string match kf_sync* [[[lindex $order [expr {$nearest - 1}]] getModule] getName]]} {
+    incr nearest -1
+  }
   set order [linsert $order $nearest {*}$segment]
 }
 
@@ -184,7 +202,7 @@ foreach index $port_order flops $chains {
     set clock [clock_source [[$inst findITerm CLK] getNet]]
     if {$previous_clock ne "" && $clock ne $previous_clock} {
       set latch [odb::dbInst_create $block $latch_master "scan_lockup_$latches"]
-      set latch_net [odb::dbNet_create $block "scan_lockup_$latches"]
+      set latch_net [odb::dbNet_create $block "scan_lockup_${latches}_out"]
       $latch setLocation {*}[$previous_inst getLocation]
       $latch setPlacementStatus PLACED
       [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]

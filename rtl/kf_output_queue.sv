@@ -28,7 +28,7 @@ module kf_output_queue #(
   assign stored = count != 5'd0;
   assign pop = head_free && stored;
   assign push = in_valid && !(head_free && !stored);
-  assign head_load = head_free && (stored || in_valid);
+  assign head_load = stored || in_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -64,7 +64,7 @@ module kf_output_queue #(
 
     kf_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && (write_pointer == index)),
+      .enable      (in_valid && (write_pointer == index)),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -94,8 +94,13 @@ module kf_output_queue #(
     .gated_clk   (head_clk)
   );
 
+  // The port ready selects the head's next value instead of enabling its clock gate, so that it meets no
+  // gate enable. The entry enables leave it out too: a posterior that goes straight to the head is also
+  // written at the write pointer, which then stays put.
   always_ff @(posedge head_clk) begin
-    if (stored) begin
+    if (!head_free) begin
+      out_data <= out_data;
+    end else if (stored) begin
       out_data <= stored_head;
     end else begin
       out_data <= in_data;

@@ -357,9 +357,11 @@ module kf_sched #(
     end
   end
 
+  // The gate opens on the registered ready alone, so the port valid reaches no gate enable. A beat that
+  // is not valid loads junk that measurement_valid marks as such.
   kf_clock_gate u_measurement_gate (
     .clk         (clk),
-    .enable      (meas_transfer),
+    .enable      (meas_tready),
     .test_enable (test_enable),
     .gated_clk   (measurement_clk)
   );

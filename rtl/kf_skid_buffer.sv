@@ -54,8 +54,10 @@ module kf_skid_buffer #(
   logic             tail_clk;
   logic [WIDTH-1:0] tail;
 
-  assign head_load = (push && ((count == 2'd0) || ((count == 2'd1) && pop))) || (pop && (count == 2'd2));
-  assign tail_load = push && (((count == 2'd1) && !pop) || ((count == 2'd2) && pop));
+  // The entry enables leave out the port valid, so that it reaches registers and no clock gate. An
+  // empty entry loads whatever is on the port, which its count then ignores.
+  assign head_load = (count == 2'd0) || pop;
+  assign tail_load = ((count == 2'd1) && !pop) || ((count == 2'd2) && pop);
 
   kf_clock_gate u_head_gate (
     .clk         (clk),
