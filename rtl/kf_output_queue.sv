@@ -1,6 +1,7 @@
 // Posterior queue whose head register drives the posterior port.
 module kf_output_queue #(
-  parameter int WIDTH = 67
+  parameter int WIDTH = 67,
+  parameter int SIDEBAND = 3  // top bits of a word, cleared at reset
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -28,7 +29,7 @@ module kf_output_queue #(
   assign stored = count != 5'd0;
   assign pop = head_free && stored;
   assign push = in_valid && !(head_free && !stored);
-  assign head_load = stored || in_valid;
+  assign head_load = stored || in_valid || reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -60,11 +61,14 @@ module kf_output_queue #(
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic             entry_clk;
+    logic             entry_enable;
     logic [WIDTH-1:0] entry;
+
+    assign entry_enable = in_valid && (write_pointer == index);
 
     kf_clock_gate u_gate (
       .clk         (clk),
-      .enable      (in_valid && (write_pointer == index)),
+      .enable      (entry_enable),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -96,9 +100,12 @@ module kf_output_queue #(
 
   // The port ready selects the head's next value instead of enabling its clock gate, so that it meets no
   // gate enable. The entry enables leave it out too: a posterior that goes straight to the head is also
-  // written at the write pointer, which then stays put.
+  // written at the write pointer, which then stays put. The sideband bits are cleared at reset, so the
+  // port's tlast and tuser are never unknown.
   always_ff @(posedge head_clk) begin
-    if (!head_free) begin
+    if (reset) begin
+      out_data[WIDTH-1 -: SIDEBAND] <= '0;
+    end else if (!head_free) begin
       out_data <= out_data;
     end else if (stored) begin
       out_data <= stored_head;

@@ -229,7 +229,7 @@ module kf_sched #(
   assign state_open = ((phase == SETUP) || (phase == RUN)) && !port_done && !(port_transfer && port_last);
 
   always_ff @(posedge clk) begin
-    if (phase == SETUP) begin
+    if (reset || (phase == SETUP)) begin
       port_done <= 1'b0;
     end else if (port_transfer && port_last) begin
       port_done <= 1'b1;
