@@ -162,6 +162,8 @@ A ring reset alone clears the ring node's message state, its commit flag and its
 
 Both resets together return the whole block to its reset state. They may be released in either order.
 
+Every handshake output, ``post_tlast`` and ``post_tuser`` are known from the edge at which the port closes. ``post_tdata`` and ``ring_out_data`` have no reset and are undefined until the first posterior or ring word, and they must be read only while their valid is high.
+
 Where requests meet
 -------------------
 
