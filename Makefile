@@ -3,7 +3,7 @@ SHELL       := /bin/bash
 
 PROJECT_ROOT := $(CURDIR)
 FLOW_DIR     ?= build/flow
-NUM_CORES    ?= 4
+NUM_CORES    ?= 8
 RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
 
 FLOW_PATH := $(abspath $(FLOW_DIR))
@@ -32,7 +32,11 @@ SYNTH_INPUTS     = $(RTL_FILES) flow/config.mk constraints/func.sdc
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl $(SYNTH_DIR)/1_2_yosys.v
 PDN_INPUTS       = flow/pdn.tcl $(FLOW_DIR)/floorplan.odb
 CTS_INPUTS       = flow/cts.tcl flow/clock_report.tcl flow/channel_fill.tcl flow/libraries.tcl constraints/func.sdc $(FLOW_DIR)/place.odb
-PLACE_INPUTS     = flow/place.tcl flow/scan_stitch.tcl flow/channel_fill.tcl flow/pins.tcl flow/libraries.tcl constraints/func.sdc $(FLOW_DIR)/pdn.odb
+GRT_INPUTS       = flow/global_route.tcl flow/libraries.tcl constraints/func.sdc $(FLOW_DIR)/cts.odb
+DRT_INPUTS       = flow/detail_route.tcl $(FLOW_DIR)/grt.odb
+FINAL_INPUTS     = flow/final.tcl flow/final_timing.tcl flow/libraries.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/route.odb
+ECO_INPUTS       = flow/eco.tcl flow/final.tcl flow/final_timing.tcl flow/libraries.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/final.hash
+PLACE_INPUTS     = flow/place.tcl flow/clone_registers.tcl flow/scan_stitch.tcl flow/channel_fill.tcl flow/pins.tcl flow/libraries.tcl constraints/func.sdc $(FLOW_DIR)/pdn.odb
 
 # A stage runs again only when the hash of its inputs, settings included, differs from the one it last finished with.
 # $(1) stage, $(2) input files, $(3) settings, $(4) output, $(5) command
@@ -48,7 +52,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place cts clock_report picture check ci clean
+.PHONY: synth floorplan pdn place cts global_route detail_route route final eco clock_report picture check fanout ci signoff clean
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(DONT_USE_CELLS),$(SYNTH_DIR)/1_synth.odb,\
@@ -71,6 +75,46 @@ cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS),$(FLOW_DIR)/cts.odb,\
 	  $(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/logs/cts.log)
 
+global_route: cts
+	$(call stage,global_route,$(GRT_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS),$(FLOW_DIR)/grt.odb,\
+	  $(OPENROAD_RUN) flow/global_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/global_route.log)
+
+detail_route: global_route
+	$(call stage,detail_route,$(DRT_INPUTS),,$(FLOW_DIR)/route.odb,\
+	  $(OPENROAD_RUN) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/detail_route.log)
+
+route: detail_route
+
+# FINAL VIEWS
+# The .lyt lies beside the DEF, because KLayout reads its LEF paths from the DEF's folder.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+CELL_GDS     := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# $(1) log name
+FINAL_VIEWS = \
+  $(OPENROAD_RUN) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log; \
+  for mode in func shift; do \
+    TIMING_MODE=$$mode $(OPENROAD_RUN) flow/final_timing.tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1)_timing_$$mode.log; \
+  done; \
+  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+    --output $(FLOW_PATH)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(FLOW_PATH); \
+  GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=hollyhock_kf -rd in_def=$(FLOW_PATH)/6_final.def \
+    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(FLOW_PATH)/6_final.gds \
+    -rd tech_file=$(FLOW_PATH)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+    2>&1 | tee $(FLOW_DIR)/logs/$(1)_gds.log
+
+final: detail_route
+	$(call stage,final,$(FINAL_INPUTS),$(VT_FLAVOURS),$(FLOW_DIR)/6_final.odb,$(call FINAL_VIEWS,final))
+
+# The ECO reads 6_final.odb and writes it again, so it keys on the final stage's hash instead.
+eco: final
+	$(call stage,eco,$(ECO_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS),$(FLOW_DIR)/eco.odb,\
+	  $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco.log; \
+	  FINAL_SOURCE=eco.odb $(call FINAL_VIEWS,eco_final))
+
 # CLOCK AND LAYOUT CHECKS
 CLOCK_DB   ?= $(FLOW_DIR)/cts.odb
 PICTURE_DB ?= $(firstword $(wildcard $(FLOW_DIR)/cts.odb) $(FLOW_DIR)/place.odb)
@@ -90,9 +134,58 @@ CHECK_DB ?= $(FLOW_DIR)/place.odb
 check:
 	CHECK_DB=$(abspath $(CHECK_DB)) openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 
+# Register fanout through buffers and inverters, on the final database unless another is named
+FANOUT_DB ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.odb) $(FLOW_DIR)/place.odb)
+
+fanout:
+	FANOUT_DB=$(abspath $(FANOUT_DB)) openroad -no_init -no_splash -exit flow/check_fanout.tcl
+
 clean:
 	rm -rf $(FLOW_DIR)
 
 # LANDING CHECKS
 ci:
 	scripts/ci.sh
+
+# SIGN-OFF
+# A rebuild to GDS with the ECO, the project's own checks on the result and the sign-off command. Hours long.
+signoff:
+	scripts/signoff.sh
+
+# HAND-OFF VIEWS
+# Views come from the finished database, or from the placed one until the later stages exist.
+VIEW_DB      ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.odb) $(FLOW_DIR)/place.odb)
+VIEW_DIR     ?= $(FLOW_DIR)/views
+VIEW_CORNERS := ss tt ff
+VIEW_RUN      = VIEW_DB=$(abspath $(VIEW_DB)) VIEW_DIR=$(abspath $(VIEW_DIR)) $(OPENROAD_RUN) flow/views.tcl
+
+.PHONY: views
+
+# The layout session runs first, because it writes the SPEF that the timing sessions read.
+views:
+	rm -rf $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR) $(FLOW_DIR)/logs
+	VIEW_KIND=layout VIEW_CORNER=ss $(VIEW_RUN) 2>&1 | tee $(FLOW_DIR)/logs/views_layout.log
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_KIND=timing VIEW_CORNER=$$corner $(VIEW_RUN) 2>&1 | tee $(FLOW_DIR)/logs/views_$$corner.log; \
+	done
+
+# SIMULATION CHECKS
+SIM_DIR ?= build/simchecks
+SCAN_DB ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.odb) $(FLOW_DIR)/place.odb)
+SCAN_SIMULATOR ?= verilator
+
+.PHONY: scan_sim reset_sim
+
+scan_sim:
+	SCAN_DB=$(SCAN_DB) SCAN_SIM_DIR=$(SIM_DIR)/scan SCAN_SIMULATOR=$(SCAN_SIMULATOR) NUM_CORES=$(NUM_CORES) \
+	  scripts/scan_sim.sh
+
+# The reset check runs in Icarus because it keeps unknown values, which Verilator does not.
+reset_sim:
+	@mkdir -p $(SIM_DIR)/reset
+	@iverilog -g2012 -s reset_x_tb -o $(SIM_DIR)/reset/reset_sim.vvp tb/reset_x_tb.sv $(RTL_FILES) $(wildcard sim/*.sv) \
+	  > $(SIM_DIR)/reset/compile.log 2>&1 || { grep -v 'sorry: constant selects' $(SIM_DIR)/reset/compile.log | sort -u; \
+	  echo "FAIL compile error, see $(SIM_DIR)/reset/compile.log"; echo "0 passed, 1 failed"; exit 1; }
+	vvp -n $(SIM_DIR)/reset/reset_sim.vvp | tee $(SIM_DIR)/reset/reset_sim.log
+	@grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(SIM_DIR)/reset/reset_sim.log | tail -n 1 | grep -q ' 0 failed$$'

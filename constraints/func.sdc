@@ -30,8 +30,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk ring_clk}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports -filter "direction == input" {state_* meas_* post_* ring_in_* core_rst_n ring_rst_n scan_en test_mode scan_in*}]
+# Timing views are written without drivers, since write_timing_model would add the clock driver to every arc.
+if {![info exists ::timing_model_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk ring_clk}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports -filter "direction == input" {state_* meas_* post_* ring_in_* core_rst_n ring_rst_n scan_en test_mode scan_in*}]
+}
 set_load 5 [all_outputs]
 
 set core_outside [at_mean_arrival core_clk]

@@ -249,10 +249,17 @@ Clocks, resets and test
 Floorplan
 ---------
 
-The outline is a rectangle 3:2 wide at 54% utilization. The floorplan stage derives it from the synthesized netlist after the scan flop swap. The first placed run with scan had 9,788 um2 of standard cells and 2,247 um2 of SRAM (eight 8.36 x 33.6 um macros), so the core is (9,788 + 2,247) / 0.54 = 22,287 um2, rounded up to 183.17 x 123.12 um on the site and track grid (1.728 um wide, 2.16 um tall steps). The die adds one step on each side, 186.62 x 127.44 um. The RTL is frozen, and with it this outline: the floorplan stage now takes the core size as a constant and stops if the netlist fills it to less than 51% or more than 57%. The frozen RTL's netlist fills 53.4% at the floorplan.
+The outline is a rectangle 3:2 wide at 54% utilization, sized from the synthesized netlist after the scan flop swap. The first placed run with scan had 9,788 um2 of standard cells and 2,247 um2 of SRAM (eight 8.36 x 33.6 um macros), so the core is (9,788 + 2,247) / 0.54 = 22,287 um2, rounded up to 183.17 x 123.12 um on the site and track grid (1.728 um wide, 2.16 um tall steps). The die adds one step on each side, 186.62 x 127.44 um. The RTL is frozen, and with it this outline: the floorplan stage now takes the core size as a constant and stops if the netlist fills it to less than 51% or more than 57%. The frozen RTL's netlist fills 53.4% at the floorplan.
 
 - The eight SRAMs stand along the south edge, flush with the core edge, in four pairs. The left SRAM of each pair is mirrored, so both pin edges face a 14 um channel between them, and the pairs stand back to back. The band is centred, about 123 um wide and 34 um high. Each SRAM has a 2 um halo, and the middle 40% of each channel is blocked, so only the bank's compare, bypass select and the SRAM input hold buffers are placed there. The first placement filled the channels to 29% to 30%, against a limit of 60%.
 - The predictor is placed under the state pins in the north-west, the update under the measurement and posterior pins in the north-east, and the resolver, active coefficients and read select between them above the band. The ring node sits on the east edge.
 - ``core_clk`` and ``core_rst_n`` enter on the west edge at the south-west corner. Scan and test pins are on the west edge, the ring on the east edge, and the three streams on the north edge in thirds.
 - Signals are routed on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps under the M9 straps, and an M8 and M9 mesh at a 21.6 um pitch whose M9 straps are the block's supply pins. M5 straps cross each SRAM's M4 supply stripes.
-- The clock tree target is at most 350 ps insertion and 80 ps skew over every sink, SRAM clock pins included, at every corner. The SRAM clock pins are taken off before the tree and fed from the register tree afterwards.
+- The clock tree target is at most 350 ps insertion and 80 ps skew over every sink, SRAM clock pins included, at every corner.
+
+Clock tree
+~~~~~~~~~~
+
+Each clock is built in two parts. The top is our own: a BUFx16f root at the pin, a trunk with a repeater every 90 um to the centre of the clock's gates and flops (weighted by the flops behind each gate), one branch buffer per quadrant, and one tap buffer for each 30 um square of a quadrant's loads. Every clock gate hangs directly on its square's tap, so the gates are at the first level below the trunk. The square's ungated flops sit behind one buffer of their own on the same tap, which matches the gate's delay. Each SRAM gets a buffer beside its clock pins, fed from the nearest tap, so the SRAMs are clocked from the register tree. ``ring_clk`` gets the same top from the east edge, with one quadrant and one tap.
+
+The trunk, centre and branch nets carry a double-width, double-spacing rule and are routed on M6 and M7. Below the taps, the tree builder makes a tree for every gated and ungated leaf net, and those are routed with the signals. The builder balances each listed net on its own but not the nets against each other, so a balancing loop follows. Branches whose latest sink arrives after 330 ps are moved up a level, and a delay buffer goes ahead of a branch whose earliest sink is more than 60 ps before the clock's latest sink, provided its own latest sink stays 40 ps clear of that. Port budgets are then taken from the built tree (the SDC is read again with propagated clocks), and setup and hold are repaired at both corners.

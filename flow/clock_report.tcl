@@ -105,3 +105,6 @@ foreach {clock port} {core_clk core_clk ring_clk ring_clk} {
   }
 }
 utl::report "Clock check: [expr {$all_pass ? {PASS} : {FAIL}}]"
+if {!$all_pass} {
+  utl::error FLW 60 "Clock insertion or skew misses its limit"
+}

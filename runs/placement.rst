@@ -12,6 +12,7 @@ place-3  6a91426 plus stage splits             no      +7.7       0            6
 place-4  same RTL, scan scripts mid-edit       yes     -62.9      -263         66,425 (54%)
 place-5  7f0929f, local gate copy              no      +6.2       0            66,100 (54%)
 place-6  7f0929f, scan stitched                yes     -11.67     -22.48       67,274 (55%)
+place-7  260d306, register copies, frozen     yes     -20.18     -76.53       67,327 (55%)
 =======  ===================================  ======  =========  ===========  ===================
 
 Place-2 failed on a new path inside ``kf_predict``, from ``weight_mantissa`` to ``weighted_piece`` through about 24 logic levels, after the rounding add of the divide's products had been folded into the product stage::
@@ -36,3 +37,11 @@ That input does not meet a register first, which the plan requires of every port
 Other figures of place-6: core 183.17 x 123.12 um (die 186.62 x 127.44 um), 10,390 SDFH flops in 12 chains of 865 and 866 with two lockup latches, SLVT 16.2% of cells, channel fill beside the SRAMs 28.7% to 29.9%. ``make check`` passes 27 of 27 and ``signoff run --early`` on the database passes lock, placement, exceptions, constrained and sdc in both modes.
 
 Not yet run: ``repair_timing``, the tree on the scan database, routing, hold at FF.
+
+Place-7 is the first run on the frozen RTL (commit 260d306), now at eight threads. The port valid and ready signals no longer reach any clock-gate enable, and 970 register copies hold every register output to 21 sinks or fewer (runs/register_fanout.rst). The ``meas_tvalid`` paths are gone from the worst list. The worst path is now a copy of a predictor weight register placed at the centre of its loads, away from its own input::
+
+    u_predict/weight_magnitude[8]$_DFF_P__copy1_1 -> u_predict/weighted_piece[90]$_DFF_P_   -20.18 slack (VIOLATED)
+    post_tready -> u_output_queue/read_pointer[0]$_SDFFE_PP0P__copy1_15                      -4.72 slack (VIOLATED)
+
+Both are left to the repair after the clock tree. Chains are 946 and 947 flops, with both lockup latches inside one chain, and ``make check`` passes 27 of 27. Two runs of ``make place`` from the same floorplan at eight threads gave byte-identical databases.
+

@@ -1,24 +1,9 @@
 #!/usr/bin/env bash
-# Runs the landing checks in order, keeps going past a failure, and ends with a pass and fail count.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${NUM_CORES:-8}
-passed=0
-failed=0
-
-step() {
-  local name=$1
-  shift
-  echo "=== $name: $*"
-  if "$@"; then
-    echo "=== $name: passed"
-    passed=$((passed + 1))
-  else
-    echo "=== $name: FAILED"
-    failed=$((failed + 1))
-  fi
-}
+source scripts/steps.sh
 
 # MODEL
 step model python3 -m pytest -q model
@@ -30,12 +15,12 @@ signoff run signoff/hollyhock_kf.toml --only lock,design,bench,coverage,mutants 
   --out build/signoff/ci-function > build/signoff/ci-function.log 2>&1 &
 function_job=$!
 
-step place make place NUM_CORES=4
+step place make place
 step early signoff run signoff/hollyhock_kf.toml --early build/flow/place.odb --out build/signoff/ci-early
 step floorplan make check
+step fanout make fanout FANOUT_DB=build/flow/place.odb
 
 step function wait "$function_job"
 cat build/signoff/ci-function.log
 
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary

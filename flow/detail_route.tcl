@@ -1,0 +1,27 @@
+set_thread_count $::env(NUM_CORES)
+read_db $::env(FLOW_DIR)/grt.odb
+set report_dir $::env(FLOW_DIR)/reports
+file mkdir $report_dir
+
+# DETAILED ROUTE
+# The guides come from the global route stored in grt.odb.
+if {![grt::have_routes]} {
+  utl::error FLW 40 "grt.odb holds no global route"
+}
+set_routing_layers -signal M2-M7 -clock M2-M7
+detailed_route \
+  -output_drc $report_dir/route_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
+
+# ANTENNAS
+check_antennas -report_file $report_dir/route_antennas.rpt
+
+# RESULT
+# The database is written first, so a route with open nets can still be inspected.
+utl::report "Detailed route violations: [drt::detailed_route_num_drvs]"
+report_design_area
+write_db $::env(FLOW_DIR)/route.odb
+if {![design_is_routed -verbose]} {
+  utl::error FLW 41 "Nets are left unrouted"
+}

@@ -1,0 +1,100 @@
+set_thread_count $::env(NUM_CORES)
+read_db $::env(FLOW_DIR)/6_final.odb
+source [file dirname [info script]]/libraries.tcl
+set ::clock_tree_built 1
+read_sdc [file dirname [info script]]/../constraints/func.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal M2-M7 -clock M2-M7
+set report_dir $::env(FLOW_DIR)/reports
+file mkdir $report_dir
+set block [ord::get_db_block]
+
+# PARASITICS
+# Sign-off's extraction is preferred, since the ECO aims at its misses. Without it the final stage's SPEF serves,
+# and without that the routed database is extracted here with the kit's rules.
+set signoff_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff/hollyhock_kf"}]
+set spef_files {}
+foreach corner {slow fast} {
+  set found [glob -nocomplain $signoff_dir/parasitics/*$corner*.spef]
+  if {[llength $found] == 1} { dict set spef_files $corner [lindex $found 0] }
+}
+if {[dict size $spef_files] != 2} {
+  set spef $::env(FLOW_DIR)/6_final.spef
+  if {![file exists $spef]} {
+    set spef $::env(FLOW_DIR)/eco_input.spef
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    write_spef $spef
+  }
+  set spef_files [dict create slow $spef fast $spef]
+}
+dict for {corner file} $spef_files {
+  utl::report "Parasitics at $corner from $file"
+  read_spef -corner $corner $file
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+
+# CELLS BEFORE THE ECO
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# REPAIR
+# Setup is repaired to zero and hold keeps 5 ps, so that the change stays small.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 5
+
+# PLACEMENT OF NEW AND RESIZED CELLS
+# Unchanged cells are locked, so only new and resized cells move.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+# WIRES OF TOUCHED NETS
+# Every net on a new, resized or moved cell loses its wires, so the router connects its pins afresh.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    lappend changed $inst
+  }
+}
+set touched {}
+foreach inst [lsort -unique $changed] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+utl::report "ECO: [llength [lsort -unique $changed]] cells changed, [dict size $touched] nets to route again"
+
+# ROUTING
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+detailed_route \
+  -output_drc $report_dir/eco_drc.rpt \
+  -verbose 1
+check_antennas -report_file $report_dir/eco_antennas.rpt
+utl::report "Detailed route violations: [drt::detailed_route_num_drvs]"
+global_connect
+
+write_db $::env(FLOW_DIR)/eco.odb

@@ -1,0 +1,27 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+source scripts/steps.sh
+
+flow=build/flow
+out=build/signoff/hollyhock_kf
+
+# BUILD
+step build make eco
+if [ ! -f "$flow/6_final.odb" ]; then
+  echo "=== no final database, nothing further can run"
+  summary
+  exit 1
+fi
+
+# OWN CHECKS
+step floorplan make check CHECK_DB=$flow/place.odb
+step fanout make fanout FANOUT_DB=$flow/6_final.odb
+step clock_tree make clock_report CLOCK_DB=$flow/6_final.odb
+step scan_shift make scan_sim SCAN_DB=$flow/6_final.odb
+step reset make reset_sim
+
+# SIGN-OFF COMMAND
+step signoff signoff run signoff/hollyhock_kf.toml --out "$out"
+
+summary
