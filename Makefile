@@ -112,7 +112,9 @@ final: detail_route
 # The ECO reads 6_final.odb and writes it again, so it keys on the final stage's hash instead.
 eco: final
 	$(call stage,eco,$(ECO_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS),$(FLOW_DIR)/eco.odb,\
-	  $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco.log; \
+	  for mode in func shift; do \
+	    ECO_MODE=$$mode $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco_$$mode.log; \
+	  done; \
 	  FINAL_SOURCE=eco.odb $(call FINAL_VIEWS,eco_final))
 
 # CLOCK AND LAYOUT CHECKS

@@ -54,6 +54,6 @@ set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # RESETS
-# Each reset pin is asynchronous and meets only its own synchroniser, so it is bounded by one core period and has no hold check.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+# The tester holds both resets released while it shifts.
+set_case_analysis 1 [get_ports {core_rst_n ring_rst_n}]
+

@@ -1,8 +1,12 @@
+# MODE
+# The functional round reads the final database and repairs setup and hold. The shift round follows on its
+# result and repairs hold only, since shift runs at 10 ns but the clocks meet on every crossing path.
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set_thread_count $::env(NUM_CORES)
-read_db $::env(FLOW_DIR)/6_final.odb
+read_db $::env(FLOW_DIR)/[expr {$mode eq "func" ? "6_final.odb" : "eco.odb"}]
 source [file dirname [info script]]/libraries.tcl
 set ::clock_tree_built 1
-read_sdc [file dirname [info script]]/../constraints/func.sdc
+read_sdc [file dirname [info script]]/../constraints/$mode.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -11,17 +15,19 @@ file mkdir $report_dir
 set block [ord::get_db_block]
 
 # PARASITICS
-# Sign-off's extraction is preferred, since the ECO aims at its misses. Without it the final stage's SPEF serves,
-# and without that the routed database is extracted here with the kit's rules.
+# Sign-off's extraction of this database is preferred, since the ECO aims at its misses. Without it the final
+# stage's SPEF serves, and the shift round, which follows a changed database, extracts it afresh.
 set signoff_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff/hollyhock_kf"}]
 set spef_files {}
 foreach corner {slow fast} {
   set found [glob -nocomplain $signoff_dir/parasitics/*$corner*.spef]
-  if {[llength $found] == 1} { dict set spef_files $corner [lindex $found 0] }
+  if {[llength $found] == 1 && [file mtime [lindex $found 0]] > [file mtime $::env(FLOW_DIR)/6_final.odb]} {
+    dict set spef_files $corner [lindex $found 0]
+  }
 }
-if {[dict size $spef_files] != 2} {
+if {$mode ne "func" || [dict size $spef_files] != 2} {
   set spef $::env(FLOW_DIR)/6_final.spef
-  if {![file exists $spef]} {
+  if {$mode ne "func" || ![file exists $spef]} {
     set spef $::env(FLOW_DIR)/eco_input.spef
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -44,10 +50,30 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# SCAN-IN BUFFERS
+# The chains are stitched after the ports are buffered, so a scan-in port can meet its first flop directly. Each
+# such port gets a buffer of its own at the pin.
+if {$mode eq "func"} {
+  set core [$block getCoreArea]
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set box [$bterm getBBox]
+    set x [ord::dbu_to_microns [expr {max([$box xMin], [$core xMin])}]]
+    set y [ord::dbu_to_microns [expr {min([$box yMin], [$core yMax] - [ord::microns_to_dbu 2.16])}]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -location [list $x $y] \
+      -buffer_name scan_in_buffer_[regsub -all {\D} [$bterm getName] {}]
+  }
+}
+
 # REPAIR
 # Setup is repaired to zero and hold keeps 5 ps, so that the change stays small.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin 0
+}
 repair_timing -hold -hold_margin 5
 
 # PLACEMENT OF NEW AND RESIZED CELLS

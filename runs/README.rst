@@ -94,3 +94,36 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      -
      -
      - clock_tree_trial.rst
+   * - place-7
+     - 260d306 (frozen RTL, register copies)
+     - placement
+     - yes
+     - -20.18
+     - -76.53
+     -
+     -
+     -
+     - 12,492 (55%)
+     - placement.rst, register_fanout.rst
+   * - layout-1
+     - 7f0929f placement (place-6)
+     - GDS, ECO unfinished
+     - yes
+     - +19.2
+     - 0
+     - -17.3 (SS), -19.2 (FF)
+     - 0
+     - 3
+     - 13,172 (59%)
+     - layout.rst
+   * - layout-2
+     - 820b5a5
+     - detailed route, stopped
+     - yes
+     - -21.7 (global route)
+     - -50.5
+     - -2.5 (global route)
+     - 0
+     - 181 (stopped)
+     - 13,549 (60%)
+     - layout.rst
