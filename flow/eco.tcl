@@ -108,6 +108,29 @@ foreach inst [lsort -unique $changed] {
     dict set touched [$net getName] $net
   }
 }
+
+# TRUNK RULE
+# The kit's deck allows no wire at an even multiple of the minimum width, and no via narrower than its M6 or M7
+# wire, so a double-width trunk cannot pass. Nets on a widening rule get a spacing-only rule and are routed again.
+set spacing_rule [$block findNonDefaultRule clock_spacing]
+if {$spacing_rule eq "NULL"} {
+  create_ndr -name clock_spacing -spacing {M6:M7 *2}
+  set spacing_rule [$block findNonDefaultRule clock_spacing]
+}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] eq "clock_spacing"} continue
+  set widened 0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL" && [$layer_rule getWidth] > [$layer getWidth]} { set widened 1 }
+  }
+  if {!$widened} continue
+  $net setNonDefaultRule $spacing_rule
+  dict set touched [$net getName] $net
+  utl::report "[$net getName]: rule [$rule getName] replaced by clock_spacing"
+}
+
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
