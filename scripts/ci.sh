@@ -19,6 +19,7 @@ step place make place
 step early signoff run signoff/hollyhock_kf.toml --early build/flow/place.odb --out build/signoff/ci-early
 step floorplan make check
 step fanout make fanout FANOUT_DB=build/flow/place.odb
+step reset make reset_sim
 
 step function wait "$function_job"
 cat build/signoff/ci-function.log

@@ -1,0 +1,46 @@
+Own sign-off checks
+===================
+
+The sign-off command does not trace scan chains, simulate in four states, count register fanout through buffers, or measure clock insertion at the SRAM pins. These scripts cover that. Each one prints a PASS or FAIL line per item and a count, exits with an error on any failure, and fails when it cannot run (a missing database, a compile error, an unknown value at an output). Each was seen to fail once on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - checks
+     - seen failing on
+   * - ``make check``
+     - floorplan and scan targets
+     - a database with one SRAM moved, one pin on the wrong edge and one scan-in pin left open
+   * - ``make fanout``
+     - register fanout, 24 sinks
+     - place-6, before register copies: 387 registers over 24, largest 513
+   * - ``make clock_report``
+     - insertion and skew over every sink, SS and FF
+     - an LVT trial tree: 365.8 ps insertion and 88.6 ps skew at SS
+   * - ``make scan_sim``
+     - shift through all 12 chains
+     - SI of one flop swapped between chains 4 and 7 (840 mismatches on each), and SI of one flop left open (unknowns in Icarus, chain cover 9,890 of 10,390)
+   * - ``make reset_sim``
+     - no unknown control output after reset, port closing edges
+     - the RTL of 260d306 (three failures, below), the skid buffer with its ready reset removed, and ``meas_tready`` moved from the port reset to the leaf reset
+
+Scan shift
+----------
+
+``scripts/scan_sim.sh`` writes the netlist of a scanned database, builds cell models from the kit's Liberty with Yosys (LVT, RVT and SLVT, since the kit's own Verilog models cover RVT only), and runs ``tb/scan_shift_tb.sv`` in Verilator. The bench holds ``scan_en`` and ``test_mode`` high, runs both clocks from one 10 ns source, and shifts a zero flush, a walking one and a random sequence twice the longest chain through all 12 chains at once. Each chain's length is traced from ``scan_out`` back to its ``scan_in`` through buffers, inverters and lockup latches, and compared with the walking one's delay. The polarity of each chain follows from its inversions and is confirmed by the flush. Verilator built at ``-O0`` takes about 3.5 minutes in all. ``SCAN_SIMULATOR=icarus`` gives a four-state run in about ten minutes.
+
+On place-7 (the frozen RTL with register copies) it passed 13 of 13: twelve chains of 946 and 947 flops, 11,360 flops in all, both lockup latches on one chain.
+
+Four-state reset
+----------------
+
+``tb/reset_x_tb.sv`` runs the RTL in Icarus from unknown flops, with traffic between four reset phases (both resets from power-up with the core released first, core alone, ring alone, both with the ring released first), each at the specification's minimum length. It checks that no handshake or sideband output is unknown after its reset, that the ports close from the specified edges, and it reports the data outputs without judging them.
+
+On RTL 260d306 it first could not compile: Icarus rejected a generate loop whose index was used both in an instance's port expression and in an assignment. With that enable moved onto a local wire, it failed three items::
+
+    FAIL post_tlast known after core release: 2386 samples, first at 76.985 ns
+    FAIL post_tuser known after core release: 2386 samples, first at 76.985 ns
+    FAIL state_tready known after core release: 1 samples, first at 1715.475 ns
+
+The posterior head register had no reset on its sideband bits, and ``port_done`` in ``kf_sched`` had none either, so ``state_tready`` was unknown for one cycle at the first frame start. Both got a reset in 820b5a5, and the bench now passes 13 of 13. ``post_tdata`` stays unknown until the first posterior and ``ring_out_data`` until the first ring word, which the interface allows.
