@@ -52,7 +52,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place cts global_route detail_route route final eco clock_report picture check fanout ci signoff clean
+.PHONY: synth floorplan pdn place cts global_route detail_route route final eco clock_report picture check fanout vt_share ci signoff clean
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(DONT_USE_CELLS),$(SYNTH_DIR)/1_synth.odb,\
@@ -141,6 +141,12 @@ FANOUT_DB ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.odb) $(FLOW_DIR)/place.o
 
 fanout:
 	FANOUT_DB=$(abspath $(FANOUT_DB)) openroad -no_init -no_splash -exit flow/check_fanout.tcl
+
+# SLVT share of the standard cells
+VT_DB ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.odb) $(FLOW_DIR)/place.odb)
+
+vt_share:
+	VT_DB=$(abspath $(VT_DB)) openroad -no_init -no_splash -exit flow/check_vt.tcl
 
 clean:
 	rm -rf $(FLOW_DIR)

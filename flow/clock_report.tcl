@@ -6,9 +6,16 @@ if {[ord::get_db_block] eq "NULL"} {
   source [file dirname [info script]]/libraries.tcl
   set ::clock_tree_built 1
   read_sdc [file dirname [info script]]/../constraints/func.sdc
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
+  # A routed database is judged on its extracted parasitics, which the final stage writes beside it.
+  set spef [file rootname $::env(CLOCK_DB)].spef
+  if {[file exists $spef]} {
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+  } else {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  }
 }
 set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : 350.0}]
 set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 80.0}]

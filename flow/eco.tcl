@@ -59,7 +59,7 @@ if {$mode eq "func"} {
     if {![string match scan_in* [$bterm getName]]} continue
     set net [$bterm getNet]
     set loads [$net getITerms]
-    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
     set box [$bterm getBBox]
     set x [ord::dbu_to_microns [expr {max([$box xMin], [$core xMin])}]]
     set y [ord::dbu_to_microns [expr {min([$box yMin], [$core yMax] - [ord::microns_to_dbu 2.16])}]]
@@ -71,7 +71,17 @@ if {$mode eq "func"} {
 # REPAIR
 # Setup is repaired to zero and hold keeps 5 ps, so that the change stays small.
 global_route -start_incremental
+if {$mode eq "shift"} {
+  # With test_mode held high, OpenSTA passes no clock edge through a clock gate, which leaves every gated
+  # register untimed in this session. Sign-off times them, so test_mode is freed here.
+  unset_case_analysis [get_ports test_mode]
+}
 if {$mode eq "func"} {
+  # repair_design passes over nets held by case analysis, and the scan enable then keeps its slow edges, so
+  # the test inputs are freed while it runs.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin 0
 }
 repair_timing -hold -hold_margin 5

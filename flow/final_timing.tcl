@@ -5,6 +5,12 @@ set mode $::env(TIMING_MODE)
 set ::clock_tree_built 1
 read_sdc [file dirname [info script]]/../constraints/$mode.sdc
 
+# With test_mode held high, OpenSTA passes no clock edge through a clock gate and leaves the gated registers
+# untimed, so the shift report frees it.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+}
+
 # Extracted parasitics at both corners
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(FLOW_DIR)/6_final.spef

@@ -127,3 +127,14 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - 181 (stopped)
      - 13,549 (60%)
      - layout.rst
+   * - layout-3
+     - 820b5a5
+     - GDS and ECO
+     - yes
+     - +1.4 (extracted)
+     - 0
+     - -14.4 func, -64.7 shift (sign-off)
+     - 0
+     - 0 (router), 18 (deck)
+     - 13,447 (60%)
+     - layout.rst, signoff.rst

@@ -44,3 +44,31 @@ Register copies added about 1,000 sinks to ``core_clk``. The first tree missed t
     ring_clk SS: insertion min 201.7 mean 216.6 max 232.6 ps, skew 30.9 ps over 656 sinks, limits 350 and 80 ps: PASS
 
 After the tree, setup was -2.8 ps and hold +7.4 ps (7,909 hold buffers). Global route had no overflow, with M2 at 50% and M3 at 34% of capacity, and ended at -21.7 ps setup (TNS -50.5 ps) and -2.5 ps hold after its setup round. Detailed routing stalled near 180 markers (178 after fifteen iterations, 168 of them ``Rect Only`` on M5), the trunk-rule fault above, and we stopped it there.
+
+Layout-3: frozen RTL, full flow
+-------------------------------
+
+Layout-3 is the reference run: RTL 820b5a5 from synthesis to GDS, eight threads, in a folder of its own (``FLOW_DIR=build/flow2``). Its placement was byte-identical to layout-2's. The tree and both repairs gave the same figures as layout-2, and the trunk nets were held to M6 and M7 during global route.
+
+=============================  ===============  ======================  =========  =====  ======================
+stage                          setup WNS, SS    hold                    overflow   DRC    cells / cell area
+=============================  ===============  ======================  =========  =====  ======================
+placement                      -85.96 ps                                                  67,327
+tree, after repair             -2.8 ps          +7.4 ps
+global route, after repair     -21.7 ps         -2.7 ps                 0
+detailed route                                                                     0      77,530 / 11,176 um2
+final, func (extracted)        +1.4 ps          -14.4 ps (one pin)
+final, shift (extracted)       +5,566 ps        met in OpenROAD
+=============================  ===============  ======================  =========  =====  ======================
+
+Detailed routing took 28 minutes and seven iterations (16,676, 1,748, then 31, 1, 1, 0 markers), for 346,628 um of wire and 703,854 vias. Placement missed by 86 ps in ``kf_update``'s multiplier stages, against 20 ps on the same RTL a commit earlier (place-7): the difference in the netlist is a few reset terms, so this is placement noise, and the tree's repair took it back.
+
+The routed and extracted tree (``make clock_report`` on the final database)::
+
+    core_clk SS: insertion min 237.5 mean 270.5 max 296.6 ps, skew 59.1 ps over 10713 sinks, limits 350 and 80 ps: PASS
+    core_clk FF: insertion min 135.6 mean 154.0 max 170.0 ps, skew 34.3 ps over 10713 sinks, limits 350 and 80 ps: PASS
+    ring_clk SS: insertion min 192.0 mean 207.0 max 222.5 ps, skew 30.5 ps over 656 sinks, limits 350 and 80 ps: PASS
+
+Register fanout on the routed database is at most 21 sinks, and SLVT is 14.8% of the cells.
+
+The ECO's functional round read the final SPEF, inserted 83 buffers on 80 nets of the scan-enable tree (``repair_design`` with the test inputs freed), found no setup miss, inserted 28 hold buffers, moved the ten trunk nets to the spacing-only rule, and routed 235 nets again with no marker left. Its shift round extracted afresh, found two hold misses and inserted two buffers. The first attempt at the ECO stopped on a bracket error in the scan-in buffer code, and a later run of it stopped after writing its database because the script was edited while it ran. The shift round and the final views were then run by hand with the Makefile's own commands.

@@ -17,6 +17,7 @@ fi
 # OWN CHECKS
 step floorplan make check CHECK_DB=$flow/place.odb
 step fanout make fanout FANOUT_DB=$flow/6_final.odb
+step vt_share make vt_share VT_DB=$flow/6_final.odb
 step clock_tree make clock_report CLOCK_DB=$flow/6_final.odb
 step scan_shift make scan_sim SCAN_DB=$flow/6_final.odb
 step reset make reset_sim

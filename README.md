@@ -2,56 +2,69 @@
 
 Hollyhock-KF is the disparity-state Kalman tracker of a stereo driver-assist SoC, built as one flat hard macro, `hollyhock_kf`, in ASAP7 at 1.125 GHz (889 ps at SS). Each cycle it takes one cell's previous-frame state, moves it through the frame's ego-motion and splats it into a window of eight row memories (`fakeregfile_128x64`), and updates one window cell against the new subpixel measurement. Streams are AXI4-Stream on the north edge, configuration is on a register ring at 100 MHz on the east edge.
 
-![Placed layout, run place-6](runs/layout.png)
+![Routed layout of run layout-3 before its ECO: SRAM band on the south edge, M8 and M9 mesh over the core](runs/layout.png)
 
-The design is **not signed off**. It is placed with scan, and a trial clock tree has been measured. Routing, the full sign-off run and the hand-off views are still to come.
+The design is **not signed off**. The RTL is frozen (commit 820b5a5), and the frozen design has been taken to a routed database and GDS with an ECO round. The last `signoff run` on it ends in SIGNOFF FAIL; every miss is listed below and in `signoff/pending`.
 
 ## Targets
 
-Figures come from the runs named in each row, all on the RTL of commit 7f0929f. The flow figures come from the scripts of commit c330715, and the bench, coverage and mutant figures from the cases of commit 1fb9141. Runs are described under [runs/](runs/README.rst).
+Figures come from the runs named in each row. The frozen RTL is commit 820b5a5. The flow figures come from run layout-3, made with the scripts of commit a9eb486 (its ECO with those of the landing commit), and the sign-off figures from `signoff run` on layout-3 before its ECO (run signoff-B). Runs are described under [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 1000 cells per 1000 cycles | 1000 | bench `test=workload` (`signoff --only bench`) |
-| measurement to posterior latency | at most 16 cycles | 15 | bench `test=workload` |
-| latency spread over cells | 0 | 0 | bench `test=workload` |
-| bench, 12 runs, bit-exact with the model | pass | pass | `signoff --only lock,design,bench` |
-| coverage of lines and branches | 90% | 99.5% and 98.8% | `signoff --only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff --only mutants` |
-| setup at SS, placed with scan | within 5% of the period before the tree | -11.67 ps (TNS -22.48 ps) | place-6 |
-| setup and hold at SS and FF, routed | met | not run | |
-| insertion delay, every sink | at most 350 ps | 366.8 ps at SS (trial tree, before scan) | cts-trial |
-| clock skew, every sink | at most 80 ps | 76.6 ps at SS | cts-trial |
-| utilization and outline | 54%, 3:2 | 54.7% placed, core 183.17 x 123.12 um | place-6, `make check` |
-| SLVT share | at most 35% of cells | 16.2% | place-6 |
-| cells | about 50,000 | 67,274 placed | place-6, see the window depth record |
-| register fanout, routed | at most 24 sinks | not measured | |
-| static IR drop | within 2% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| throughput | 1000 cells per 1000 cycles | 1000 | bench `test=workload`, signoff-B |
+| measurement to posterior latency | at most 16 cycles | 15 | bench `test=workload`, signoff-B |
+| latency spread over cells | 0 | 0 | bench `test=workload`, signoff-B |
+| bench, 12 runs, bit-exact with the model | pass | pass, on RTL and on both netlists (gatesim) | signoff-B |
+| coverage of lines and branches | 90% | 99.5% and 98.8% | signoff-B |
+| mutants caught | 85% of 30, 70% of 20 in control | 86.7% and 85% | signoff-B |
+| setup at SS, routed and extracted | met | +1.4 ps (func), +4.76 ns (shift) | signoff-B |
+| hold at every corner, routed and extracted | met | -15.6 ps (func, FF, 2 endpoints), -64.7 ps (shift, SS, 358 endpoints) | signoff-B, before the ECO |
+| insertion delay, every sink, SRAM clock pins included | at most 350 ps | 296.6 ps at SS, 170.0 ps at FF | `make clock_report`, layout-3 extracted |
+| clock skew, every sink | at most 80 ps | 59.1 ps at SS, 34.3 ps at FF | `make clock_report`, layout-3 extracted |
+| register fanout, routed, through buffers and inverters | at most 24 sinks | 21 | `make fanout`, layout-3 |
+| SLVT share | at most 35% of cells | 14.8% | `make vt_share`, layout-3 |
+| utilization and outline | 54%, 3:2 | 53.4% at the floorplan, 55.4% placed, 60.1% routed; core 183.17 x 123.12 um | layout-3, signoff-B |
+| cells | about 50,000 | 66,989 synthesized, 78,083 placed with tree and repair | signoff-B |
+| static IR drop | within 2% per rail | 3.45% VDD, 3.44% VSS | signoff-B |
+| DRC, LVS | clean | 18 DRC markers on the clock trunk before the ECO; LVS clean | signoff-B |
+| power at the workload | | 90.9 mW (65.5 mW of it SRAM, see Open) | signoff-B |
 
 ## Closed and open
 
-Closed: the specification and interface notes, the plan review table, the bit-exact Python model and its generated cases, the full RTL at eight rows, the self-checking testbench (twelve runs), constraints for both modes, and a flow from synthesis through scan stitching and placement that meets the trial-netlist timing target.
+Closed:
 
-Open:
+- Specification, interface notes, plan review, bit-exact model with its generated cases, full RTL at eight rows, self-checking testbench with twelve runs, constraints for both modes.
+- RTL freeze at 820b5a5, with the outline fixed at 183.17 x 123.12 um. No stream input reaches a clock-gate enable, and every handshake and sideband output is known after reset (four-state run in Icarus).
+- The flow from synthesis to GDS in our own stages: floorplan, grid, scan (12 chains, 946 and 947 flops, two lockup latches), register copies for fanout, placement, a clock tree with our own trunk, taps and balancing, global and detailed routing (no overflow, no router markers), fill, extraction, GDS and a two-round ECO. Hand-off views (`make views`).
+- Own sign-off scripts, each seen failing once (runs/own_checks.rst): floorplan and scan targets, register fanout, SLVT share, insertion and skew over every sink, scan shift through every chain, four-state reset.
+- Sign-off checks that pass on layout-3 (signoff-B): lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement, macros, grid, routing, lvs, power, corners, parasitics, exceptions, constrained, sdc, goals.
 
-- Window depth. At 65,139, 66,916 and 69,028 cells for 6, 8 and 10 rows, the depth nearest 50,000 cells is 6. We kept 8, because 6 rows cut the splat reach to two rows for a 2.7% saving (runs/synthesis_window_rows.rst).
-- `meas_tvalid` and `post_tready` reach logic before a register (the resolver's release window and the output queue's clock gate enables). They are the worst setup paths at placement and after the trial tree.
-- The trial tree misses the 350 ps insertion cap by 17 ps. The planned M6/M7 trunk is not built yet.
-- Register fanout. Synthesis-level counts show coefficient, `advance` and reciprocal outputs above 24 sinks (up to about 60 in `kf_predict`).
-- Clock tree on the scan database, timing repair, routing, GDS, the full `signoff run`, the project's own sign-off scripts (scan shift simulation, four-state reset simulation, fanout, insertion and skew over every sink) and the hand-off views.
+Open (each stands in `signoff/pending` with its figure):
+
+- Hold in shift, -64.7 ps on 358 D pins of core registers fed from the ring clock. The flow's shift sessions held `test_mode` high, which makes OpenSTA pass no clock through the clock gates, so they never saw these paths. The ECO's shift round now frees `test_mode` and repairs them; sign-off has not yet judged the result.
+- Static IR drop 3.45% against 2%, worst at the SRAMs. Sign-off adds the specification's 2.0 mW to each SRAM's own Liberty power, which gives 65.5 mW for the eight SRAMs where the specification asks for 16 mW, so the figure overstates the SRAM load. The grid over the band needs more straps in any case.
+- Clock pin slew of 101.5 ps at TT on nine register copies behind one leaf buffer, against 60 ps.
+- The `rtl` check finds 242 registers differing from the RTL, all in the coefficient counters and their snapshot, while `equiv` and the bench on both netlists pass.
+- The clock trunk's double-width rule breaks the kit's width rules (18 markers); the ECO reroutes it with a spacing-only rule, and the tree stage still has to take that rule itself.
+- Scan-enable slew (3,469 pins) and two scan-in ports without a buffer before the ECO; the ECO repairs both.
+- Hold repair after the tree adds about 7,900 buffers, most of them on scan-in pins, because chains are stitched by location before the tree. Stitching again after the tree would save most of them.
+- Window depth: we kept 8 rows (65,139 / 66,916 / 69,028 cells at 6 / 8 / 10 rows; runs/synthesis_window_rows.rst).
+- `runs/signoff.csv` is not recorded yet.
 
 ## Building and testing
 
-The tools are those installed on the machine: `signoff` (the sign-off command, which judges every check), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, KLayout and Python 3 with pytest. `build/` is where everything is written.
+The tools are those installed on the machine: `signoff` (the sign-off command, which judges every check and is the only sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with pytest. `build/` is where everything is written.
 
 | command | does |
 |---|---|
-| `bash .ci/run` | installs pytest if missing and runs `make ci`, the landing checks (the test command, about 22 minutes on 12 threads) |
-| `make ci` | model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, `make place`, `signoff run --early` on the placed database, `make check` |
-| `make synth`, `floorplan`, `pdn`, `place` | the flow stages, each redone only when the content of its inputs changes |
-| `make cts`, `clock_report`, `picture` | trial clock tree, insertion and skew over every sink, layout picture |
-| `make check` | floorplan and scan targets on the placed database |
+| `bash .ci/run` | installs pytest if missing and runs `make ci`, the landing checks (the test command) |
+| `make ci` | model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, `make place`, `signoff run --early` on the placed database, `make check`, `make fanout` on the placed database |
+| `make signoff` | rebuilds to GDS with the ECO (`make eco`), runs the project's own checks on the result (`check`, `fanout`, `clock_report`, `scan_sim`, `reset_sim`) and then `signoff run` on the whole design; hours long |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `global_route`, `detail_route`, `final`, `eco` | the flow stages, each redone only when the content of its inputs changes |
+| `make views` | LEF, Liberty at SS, TT and FF (one corner per session), netlist, SPEF and SDC of the final database, in `build/flow/views` |
+| `make check`, `fanout`, `clock_report`, `scan_sim`, `reset_sim` | floorplan and scan targets, register fanout through buffers and inverters, insertion and skew over every sink, scan shift through every chain, four-state reset run in Icarus |
+| `make picture` | layout picture |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
 
 ## Layout of the repository
@@ -61,10 +74,11 @@ The tools are those installed on the machine: `signoff` (the sign-off command, w
 | `doc/` | specification (`plan.rst`), interface, plan review |
 | `rtl/` | SystemVerilog, one module per file, top `hollyhock_kf.sv` |
 | `sim/` | simulation models of the SRAM and the clock gate cell |
-| `tb/` | top-level testbench |
+| `tb/` | top-level testbench, scan shift bench, four-state reset bench |
 | `model/` | reference model, case generator and its self-checks |
 | `tests/cases/` | generated bench cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis settings and the Tcl stages |
-| `signoff/` | sign-off configuration and the locked limits |
+| `scripts/` | landing and sign-off scripts, scan netlist and simulation |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | run table, run records and the layout picture |
