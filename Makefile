@@ -109,12 +109,11 @@ FINAL_VIEWS = \
 final: detail_route
 	$(call stage,final,$(FINAL_INPUTS),$(VT_FLAVOURS),$(FLOW_DIR)/6_final.odb,$(call FINAL_VIEWS,final))
 
-# The ECO reads 6_final.odb and writes it again, so it keys on the final stage's hash instead.
+# The ECO reads 6_final.odb and writes it again, so it keys on the final stage's hash instead. Its shift round
+# (ECO_MODE=shift) is left out: its first run moved 1,450 cells and left the router with 669,341 markers.
 eco: final
 	$(call stage,eco,$(ECO_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS),$(FLOW_DIR)/eco.odb,\
-	  for mode in func shift; do \
-	    ECO_MODE=$$mode $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco_$$mode.log; \
-	  done; \
+	  ECO_MODE=func $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco_func.log; \
 	  FINAL_SOURCE=eco.odb $(call FINAL_VIEWS,eco_final))
 
 # CLOCK AND LAYOUT CHECKS

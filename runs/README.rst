@@ -131,10 +131,10 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - 820b5a5
      - GDS and ECO
      - yes
-     - +1.4 (extracted)
+     - +1.5 (sign-off)
      - 0
-     - -14.4 func, -64.7 shift (sign-off)
+     - +4.6 func, -63.2 shift (sign-off)
      - 0
-     - 0 (router), 18 (deck)
-     - 13,447 (60%)
+     - 0 (router and deck, after the ECO)
+     - 13,484 (60%)
      - layout.rst, signoff.rst

@@ -71,4 +71,6 @@ The routed and extracted tree (``make clock_report`` on the final database)::
 
 Register fanout on the routed database is at most 21 sinks, and SLVT is 14.8% of the cells.
 
-The ECO's functional round read the final SPEF, inserted 83 buffers on 80 nets of the scan-enable tree (``repair_design`` with the test inputs freed), found no setup miss, inserted 28 hold buffers, moved the ten trunk nets to the spacing-only rule, and routed 235 nets again with no marker left. Its shift round extracted afresh, found two hold misses and inserted two buffers. The first attempt at the ECO stopped on a bracket error in the scan-in buffer code, and a later run of it stopped after writing its database because the script was edited while it ran. The shift round and the final views were then run by hand with the Makefile's own commands.
+The ECO's functional round read the final SPEF, inserted 83 buffers on 80 nets of the scan-enable tree (``repair_design`` with the test inputs freed), found no setup miss, inserted 28 hold buffers, moved the ten trunk nets to the spacing-only rule, and routed 235 nets again with no marker left. The first attempt at the ECO stopped on a bracket error in the scan-in buffer code, and the second stopped just after writing the functional round's database, because the script was edited while it ran (OpenROAD reads a script as it goes).
+
+The shift round was then run by hand. With ``test_mode`` held high it found only two hold misses, since OpenSTA passes no clock through a clock gate whose test enable is held at 1. With ``test_mode`` freed it found 466 endpoints, inserted 245 hold buffers, and its detailed placement moved 1,450 cells. The router then reported 669,341 markers at 30% of its first iteration, after four ``GRT-0304`` warnings that guides no longer covered the new hold buffers on the shadow bus. We stopped it, and the final views of layout-3 were made from the functional round's database with the Makefile's own commands. The Makefile's ECO now runs the functional round only, and the shift hold misses stay open.

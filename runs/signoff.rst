@@ -42,3 +42,24 @@ In shift both clocks come from one source, so these crossing paths are timed, an
 The IR drop is measured with the SRAMs at 65.5 mW in all, since sign-off adds the specification's 2.0 mW to each SRAM's own Liberty power, where the specification asks for 2.0 mW per SRAM. We have not measured the drop at 16 mW.
 
 Figures from signoff-B: setup +1.4 ps (func, SS), clock latency 248.7 ps and skew 53.0 ps (sign-off's own measure over registers), port skew 25.8 ps, power 90.9 mW on the workload (65.5 mW SRAM, 10.9 mW clock, 1.3 mW leakage), 78,083 placed cells, 60.1% utilization, 346,629 um of wire.
+
+Signoff-C: layout-3 after its ECO
+---------------------------------
+
+Signoff-C ran every check but mutants on layout-3 after the ECO's functional round, with ``--record``, which wrote ``runs/signoff.csv``. It ended in SIGNOFF FAIL with 21 checks passing. Its three failures were pending rows under which nothing failed any more (functional hold, the trunk's DRC markers and the missing record), which are now removed. What is left is open in ``signoff/pending``:
+
+====================  =============================================================================
+check                 before the ECO (B)                         after the ECO (C)
+====================  =============================================================================
+setup, func, SS       +1.4 ps                                    +1.5 ps
+hold, func            -15.6 ps at FF, 2 endpoints                +4.6 ps at FF, +20.3 ps at SS
+hold, shift           -64.7 ps at SS, 358 endpoints              -63.2 ps at SS, 349 endpoints
+slew                  3,469 pins, worst 600 ps                   189 pins, worst 380 ps
+clock pin slew, TT    101.5 ps on 9 pins                         101.6 ps on 9 pins
+drc                   18 markers                                 0 in the 50 of 247 windows drawn
+ir                    3.45% VDD, 3.44% VSS                       unchanged
+rtl                   242 registers differ                       unchanged
+====================  =============================================================================
+
+The DRC deck ran on 50 of the die's 247 windows, which the command draws at random (``--seed`` draws others), so the other windows are unchecked. 23,737 markers lie in 17 rules that stock blocks break too, and the command does not judge them.
+
