@@ -38,7 +38,7 @@ Closed:
 
 - Specification, interface notes, plan review, bit-exact model with its generated cases, full RTL at eight rows, self-checking testbench with twelve runs, constraints for both modes.
 - RTL freeze at 820b5a5, with the outline fixed at 183.17 x 123.12 um. No stream input reaches a clock-gate enable, and every handshake and sideband output is known after reset (four-state run in Icarus).
-- The flow from synthesis to GDS in our own stages: floorplan, grid, scan (12 chains of 945 and 946 flops, two lockup latches, every chain flushed in simulation on the routed database), register copies for fanout, placement, a clock tree with our own trunk, taps and balancing, global and detailed routing (no overflow, no router markers), fill, extraction, GDS and a functional ECO round. Hand-off views (`make views`), written and read back on layout-3.
+- The flow from synthesis to GDS in our own stages: floorplan, grid, scan (12 chains of 945 and 946 flops, two lockup latches, every chain flushed in simulation on the routed database before its ECO), register copies for fanout, placement, a clock tree with our own trunk, taps and balancing, global and detailed routing (no overflow, no router markers), fill, extraction, GDS and a functional ECO round. Hand-off views (`make views`), written and read back on layout-3.
 - Own sign-off scripts, each seen failing once (runs/own_checks.rst): floorplan and scan targets, register fanout, SLVT share, insertion and skew over every sink, scan shift through every chain, four-state reset.
 - Sign-off checks that pass on layout-3 after its ECO (signoff-C): lock, design, bench, coverage, gatesim, size, equiv, structure, crossings, placement, macros, grid, routing, drc (in the windows drawn), lvs, power, corners, parasitics, exceptions, constrained, sdc, goals. Mutants passed in signoff-B on the same RTL (86.7% and 85%). The main figures are recorded in `runs/signoff.csv`, which `signoff run --record` wrote from signoff-C.
 
