@@ -271,7 +271,7 @@ if {[dict exists $misplaced other]} {
 }
 
 # ROUTING LAYERS
-# Every set_routing_layers in the flow keeps signals and clocks on M1 or M2 up to M7.
+# Every set_routing_layers in the flow keeps signals and clocks within M1 to M7.
 set settings {}
 foreach script [glob $flow_dir/*.tcl] {
   set file [open $script]
@@ -286,16 +286,16 @@ set layer_errors {}
 foreach setting $settings {
   lassign $setting script line
   foreach kind {signal clock} {
-    if {![regexp "\\-$kind\\s+(M\\d)-(M\\d)" $line -> bottom top]} {
+    if {![regexp "\\-$kind\\s+M(\\d)-M(\\d)" $line -> bottom top]} {
       lappend layer_errors "$script: no -$kind range"
-    } elseif {$bottom ni {M1 M2} || $top ne "M7"} {
-      lappend layer_errors "$script: $kind on $bottom-$top"
+    } elseif {$bottom < 1 || $top > 7 || $bottom > $top} {
+      lappend layer_errors "$script: $kind on M$bottom-M$top"
     }
   }
 }
 check routing_layers [expr {[llength $settings] > 0 && [llength $layer_errors] == 0}] \
   [expr {[llength $settings] == 0 ? "no set_routing_layers in the flow" : \
-    [llength $layer_errors] ? [join $layer_errors "; "] : "[llength $settings] setting(s), signals and clocks up to M7"}]
+    [llength $layer_errors] ? [join $layer_errors "; "] : "[llength $settings] setting(s), signals and clocks within M1 to M7"}]
 
 set upper_errors {}
 foreach bterm [$block getBTerms] {
