@@ -139,10 +139,12 @@ module kf_coeff #(
   assign increment[9] = {1'b0, event_framing[0]} + {1'b0, event_framing[1]};
   assign increment[10] = {1'b0, event_wait};
 
+  // Each counter is a register of its own generate block, written by that block's process only.
   for (genvar index = 0; index < COUNTERS; index++) begin : counters
     logic        restart;
     logic [1:0]  masked_increment;
     logic [16:0] sum;
+    logic [15:0] count;
 
     (* keep *)
     always_ff @(posedge clk) begin
@@ -150,17 +152,19 @@ module kf_coeff #(
     end
 
     assign masked_increment = increment[index] & {2{~increment_block}};
-    assign sum = {1'b0, counter[index]} + {15'b0, increment[index]};
+    assign sum = {1'b0, count} + {15'b0, increment[index]};
 
     always_ff @(posedge clk) begin
       if (restart) begin
-        counter[index] <= {14'b0, masked_increment};
+        count <= {14'b0, masked_increment};
       end else if (sum[16]) begin
-        counter[index] <= 16'hFFFF;
+        count <= 16'hFFFF;
       end else begin
-        counter[index] <= sum[15:0];
+        count <= sum[15:0];
       end
     end
+
+    assign counter[index] = count;
   end
 
   // FRAME COUNT AND SNAPSHOT

@@ -81,3 +81,8 @@ max = 16
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: 3:2 core at 54% utilization of the scan netlist, die 186.624 x 127.44 um
+[[goal]]
+figure = "die_area_um2"
+max = 23784
