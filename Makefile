@@ -31,11 +31,12 @@ OPENROAD_RUN = FLOW_DIR=$(FLOW_PATH) SYNTH_DIR=$(SYNTH_DIR) NUM_CORES=$(NUM_CORE
 SYNTH_INPUTS     = $(RTL_FILES) flow/config.mk constraints/func.sdc
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl $(SYNTH_DIR)/1_2_yosys.v
 PDN_INPUTS       = flow/pdn.tcl $(FLOW_DIR)/floorplan.odb
-CTS_INPUTS       = flow/cts.tcl flow/clock_report.tcl flow/channel_fill.tcl flow/libraries.tcl constraints/func.sdc $(FLOW_DIR)/place.odb
+CTS_INPUTS       = flow/cts.tcl flow/cts_shift.tcl flow/clock_report.tcl flow/channel_fill.tcl flow/libraries.tcl \
+                   constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/place.odb
 GRT_INPUTS       = flow/global_route.tcl flow/libraries.tcl constraints/func.sdc $(FLOW_DIR)/cts.odb
 DRT_INPUTS       = flow/detail_route.tcl $(FLOW_DIR)/grt.odb
 FINAL_INPUTS     = flow/final.tcl flow/final_timing.tcl flow/libraries.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/route.odb
-ECO_INPUTS       = flow/eco.tcl flow/final.tcl flow/final_timing.tcl flow/libraries.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/final.hash
+ECO_INPUTS       = flow/eco_shift_list.tcl flow/eco.tcl flow/final.tcl flow/final_timing.tcl flow/libraries.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/final.hash
 PLACE_INPUTS     = flow/place.tcl flow/clone_registers.tcl flow/scan_stitch.tcl flow/channel_fill.tcl flow/pins.tcl flow/libraries.tcl constraints/func.sdc $(FLOW_DIR)/pdn.odb
 
 # A stage runs again only when the hash of its inputs, settings included, differs from the one it last finished with.
@@ -73,7 +74,8 @@ place: pdn
 
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS),$(FLOW_DIR)/cts.odb,\
-	  $(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/logs/cts.log)
+	  $(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/logs/cts.log; \
+	  $(OPENROAD_RUN) flow/cts_shift.tcl 2>&1 | tee $(FLOW_DIR)/logs/cts_shift.log)
 
 global_route: cts
 	$(call stage,global_route,$(GRT_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS),$(FLOW_DIR)/grt.odb,\
@@ -109,11 +111,12 @@ FINAL_VIEWS = \
 final: detail_route
 	$(call stage,final,$(FINAL_INPUTS),$(VT_FLAVOURS),$(FLOW_DIR)/6_final.odb,$(call FINAL_VIEWS,final))
 
-# The ECO reads 6_final.odb and writes it again, so it keys on the final stage's hash instead. Its shift round
-# (ECO_MODE=shift) is left out: its first run moved 1,450 cells and left the router with 669,341 markers.
+# The ECO reads 6_final.odb and writes it again, so it keys on the final stage's hash instead. A shift session
+# lists the shift hold misses first, and one functional session then mends both and routes once.
 eco: final
 	$(call stage,eco,$(ECO_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS),$(FLOW_DIR)/eco.odb,\
-	  ECO_MODE=func $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco_func.log; \
+	  $(OPENROAD_RUN) flow/eco_shift_list.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco_shift_list.log; \
+	  $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco.log; \
 	  FINAL_SOURCE=eco.odb $(call FINAL_VIEWS,eco_final))
 
 # CLOCK AND LAYOUT CHECKS
@@ -160,22 +163,37 @@ signoff:
 	scripts/signoff.sh
 
 # HAND-OFF VIEWS
-# Views come from the finished database, or from the placed one until the later stages exist.
-VIEW_DB      ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.odb) $(FLOW_DIR)/place.odb)
+# Views come from the final database only. Their logs stay beside them, so a views run writes nothing into FLOW_DIR.
+VIEW_DB      ?= $(FLOW_DIR)/6_final.odb
+VIEW_DEF     ?= $(FLOW_DIR)/6_final.def
 VIEW_DIR     ?= $(FLOW_DIR)/views
 VIEW_CORNERS := ss tt ff
+VIEW_MODES   := func shift
 VIEW_RUN      = VIEW_DB=$(abspath $(VIEW_DB)) VIEW_DIR=$(abspath $(VIEW_DIR)) $(OPENROAD_RUN) flow/views.tcl
+VIEW_CHECK    = VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_DEF=$(abspath $(VIEW_DEF)) $(OPENROAD_RUN) flow/check_views.tcl \
+  2>&1 | tee $(VIEW_DIR)/logs/check.log
 
-.PHONY: views
+.PHONY: views check_views
 
 # The layout session runs first, because it writes the SPEF that the timing sessions read.
 views:
 	rm -rf $(VIEW_DIR)
-	mkdir -p $(VIEW_DIR) $(FLOW_DIR)/logs
-	VIEW_KIND=layout VIEW_CORNER=ss $(VIEW_RUN) 2>&1 | tee $(FLOW_DIR)/logs/views_layout.log
-	for corner in $(VIEW_CORNERS); do \
-	  VIEW_KIND=timing VIEW_CORNER=$$corner $(VIEW_RUN) 2>&1 | tee $(FLOW_DIR)/logs/views_$$corner.log; \
+	mkdir -p $(VIEW_DIR)/logs
+	VIEW_KIND=layout $(VIEW_RUN) 2>&1 | tee $(VIEW_DIR)/logs/layout.log
+	for mode in $(VIEW_MODES); do \
+	  VIEW_KIND=constraints VIEW_MODE=$$mode VIEW_CORNER=ss $(VIEW_RUN) 2>&1 | tee $(VIEW_DIR)/logs/constraints_$$mode.log; \
 	done
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_KIND=timing VIEW_CORNER=$$corner $(VIEW_RUN) 2>&1 | tee $(VIEW_DIR)/logs/timing_$$corner.log; \
+	done
+	$(PYTHON_EXE) flow/view_manifest.py --design hollyhock_kf --gds $(FLOW_DIR)/6_final.gds --views $(VIEW_DIR) \
+	  --output views/MANIFEST
+	$(VIEW_CHECK)
+
+# Pins and edges against the final DEF, Liberty against the LEF, and port budgets at SS, in a session of its own
+check_views:
+	mkdir -p $(VIEW_DIR)/logs
+	$(VIEW_CHECK)
 
 # SIMULATION CHECKS
 SIM_DIR ?= build/simchecks

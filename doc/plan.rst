@@ -161,7 +161,7 @@ Note that ``16*y*y <= gate*S`` compares y squared (1/256 px squared) against gat
 Window and row schedule
 -----------------------
 
-The window holds ``WINDOW_ROWS`` (8) stripe rows, one per memory. Image row ``q`` of the stripe lives in slot ``q mod WINDOW_ROWS``. A source row ``s`` writes rows ``s - REACH`` to ``s + REACH``, so row ``q`` is complete once source row ``min(q + REACH, height - 1)`` has been resolved (its last candidate broadcast or dropped). With eight rows the slot of row ``q + 8`` is the slot of ``q``, and there is no spare slot.
+The window holds ``WINDOW_ROWS`` (8) stripe rows, one per memory. The depth is fixed at 8 rows, the depth for which the three-row reach and the eight SRAMs are specified. No depth from 6 to 10 brings the design within 30% of the 50,000-cell estimate, since a row costs only about 1.3% of the cells, so the planned size is corrected to about 67,000 synthesized cells. Image row ``q`` of the stripe lives in slot ``q mod WINDOW_ROWS``. A source row ``s`` writes rows ``s - REACH`` to ``s + REACH``, so row ``q`` is complete once source row ``min(q + REACH, height - 1)`` has been resolved (its last candidate broadcast or dropped). With eight rows the slot of row ``q + 8`` is the slot of ``q``, and there is no spare slot.
 
 The schedule keeps four rules.
 

@@ -14,9 +14,9 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 
 # TRUNK RULE
-# Double width and spacing on M6 and M7 only. Routed at double width, the via stacks down to the buffer pins left
-# Rect Only markers on M5. The rule warns about the layers that it leaves at their default.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Double spacing on M6 and M7, at the default width. The kit's deck allows no wire at an even multiple of the
+# minimum width and no via narrower than its wire, so a double-width trunk cannot pass DRC.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
 
 # TRUNKS AND TAPS
 # Each clock gets a root buffer at its pin and a trunk, repeated every 90 um, to the centre of its registers. From
@@ -199,13 +199,15 @@ global_connect
 # TREES BELOW THE TAPS
 # Only the listed nets get a tree, so every gated net is named. Dummy loads are off because their cell (CKINVDCx5p33)
 # has no physical view here and the builder stops on it (CTS-0118).
+# Leaves hold at most 24 sinks within 50 um. At 30 sinks and 80 um, a leaf of register copies spread over the band
+# had 101 ps of slew at TT against the 60 ps limit.
 clock_tree_synthesis \
   -clk_nets [join $leaf_nets] \
   -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list BUFx16f_ASAP7_75t_SL \
   -sink_clustering_enable \
-  -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 80 \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 50 \
   -apply_ndr none \
   -dont_use_dummy_load
 global_connect
@@ -326,6 +328,103 @@ for {set round 0} {$round < 16} {incr round} {
   if {$inserted == 0} break
 }
 utl::report "Branches moved up: $promoted, delay buffers: $delay_count"
+
+# RING CLOCK MATCHED TO THE CORE CLOCK
+# In shift both clocks come from one tester source in phase, and the ring's small tree arrived about 120 ps ahead
+# of the core clock, so shift hold failed on the paths from the shadow bank into the active bank. Delay buffers go
+# behind the ring root until the middle of the ring's arrivals reaches the middle of the core clock's.
+proc arrival_range {port} {
+  set early 1e9
+  set late -1e9
+  foreach head $::branch_heads {
+    if {[dict get $::head_ports $head] ne $port} continue
+    set inst [$head getInst]
+    set out [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+    foreach sink [sink_pins [$out getNet]] {
+      set time [arrival $sink arrival_max_rise]
+      set early [expr {min($early, $time)}]
+      set late [expr {max($late, $time)}]
+    }
+  }
+  return [list $early $late]
+}
+
+set ring_root [$block findInst clkroot_ring_clk]
+set ring_delays 0
+for {set round 0} {$round < 12} {incr round} {
+  estimate_parasitics -placement
+  lassign [arrival_range core_clk] core_early core_late
+  lassign [arrival_range ring_clk] ring_early ring_late
+  set gap [expr {($core_early + $core_late - $ring_early - $ring_late) / 2}]
+  utl::report [format "Ring match round %d: core_clk %.1f to %.1f ps, ring_clk %.1f to %.1f ps, gap %.1f ps" \
+    $round $core_early $core_late $ring_early $ring_late $gap]
+  if {$gap < 10.0} break
+  set root_net [[$ring_root findITerm Y] getNet]
+  set buffer [odb::dbInst_create $block $delay_master clkringdelay_$ring_delays]
+  lassign [[$ring_root findITerm Y] getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set root_out [odb::dbNet_create $block clknet_ringdelay_$ring_delays]
+  $root_out setSigType CLOCK
+  [$ring_root findITerm Y] disconnect
+  [$ring_root findITerm Y] connect $root_out
+  [$buffer findITerm A] connect $root_out
+  [$buffer findITerm Y] connect $root_net
+  incr ring_delays
+}
+utl::report "Ring delay buffers: $ring_delays"
+
+# LEAF SLEW
+# A leaf whose sinks lie far apart, such as the copies of one register spread along the SRAM band, keeps a slow
+# edge. Such a leaf is split in two across its longer side. The leaf buffer moves to the centre of one half, and
+# the other half gets a copy of it fed from the same net, so that no stage is added. The limit is 45 ps at SS on placement estimates, since the
+# specification's 60 ps at TT is about 75 ps at SS and routed leaves come out slower than estimated.
+set leaf_slew_limit 45.0
+set leaf_splits 0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set slow_leaves {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $leaf_slew_limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    dict set slow_leaves [$net getName] $net
+  }
+  if {[dict size $slow_leaves] == 0} break
+  foreach net [dict values $slow_leaves] {
+    set driver [[$net getFirstOutput] getInst]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] < 2} continue
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set ordered [lsort -integer -index $axis $sinks]
+    set near [lrange $ordered 0 [expr {[llength $ordered] / 2 - 1}]]
+    set far [lrange $ordered [expr {[llength $ordered] / 2}] end]
+    lassign [centre_of [lmap sink $near {list [lindex $sink 0] 1 [lindex $sink 1] [lindex $sink 2]}]] near_x near_y
+    $driver setLocation [expr {int($near_x)}] [expr {int($near_y)}]
+    lassign [centre_of [lmap sink $far {list [lindex $sink 0] 1 [lindex $sink 1] [lindex $sink 2]}]] far_x far_y
+    set copy [odb::dbInst_create $block [$driver getMaster] clkleaf_$leaf_splits]
+    $copy setLocation [expr {int($far_x)}] [expr {int($far_y)}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    set copy_net [new_clock_net clknet_leaf_$leaf_splits $copy]
+    foreach sink $far {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $copy_net
+    }
+    incr leaf_splits
+  }
+  utl::report "Leaf slew round $round: [dict size $slow_leaves] leaves over $leaf_slew_limit ps split"
+}
+utl::report "Leaf buffers added: $leaf_splits"
 global_connect
 
 # TREE LEGALIZATION
@@ -361,14 +460,4 @@ report_checks -path_delay min -scenes slow -group_path_count 5 -sort_by_slack -f
 report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -format full_clock_expanded \
   > $report_dir/cts_hold_fast_paths.rpt
 
-# CHANNEL FILL
-source [file dirname [info script]]/channel_fill.tcl
-
-write_db $::env(FLOW_DIR)/cts.odb
-
-# INSERTION AND SKEW
-# The database is written first, so a tree that misses its figures can still be inspected.
-# A miss is reported here and left to make clock_report and sign-off, so that the later stages still run.
-if {[catch {source [file dirname [info script]]/clock_report.tcl} message]} {
-  utl::warn FLW 61 "$message"
-}
+write_db $::env(FLOW_DIR)/cts_func.odb

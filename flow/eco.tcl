@@ -1,12 +1,8 @@
-# MODE
-# The functional round reads the final database and repairs setup and hold. The shift round follows on its
-# result and repairs hold only, since shift runs at 10 ns but the clocks meet on every crossing path.
-set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set_thread_count $::env(NUM_CORES)
-read_db $::env(FLOW_DIR)/[expr {$mode eq "func" ? "6_final.odb" : "eco.odb"}]
+read_db $::env(FLOW_DIR)/6_final.odb
 source [file dirname [info script]]/libraries.tcl
 set ::clock_tree_built 1
-read_sdc [file dirname [info script]]/../constraints/$mode.sdc
+read_sdc [file dirname [info script]]/../constraints/func.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -16,7 +12,7 @@ set block [ord::get_db_block]
 
 # PARASITICS
 # Sign-off's extraction of this database is preferred, since the ECO aims at its misses. Without it the final
-# stage's SPEF serves, and the shift round, which follows a changed database, extracts it afresh.
+# stage's SPEF serves.
 set signoff_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff/hollyhock_kf"}]
 set spef_files {}
 foreach corner {slow fast} {
@@ -25,14 +21,8 @@ foreach corner {slow fast} {
     dict set spef_files $corner [lindex $found 0]
   }
 }
-if {$mode ne "func" || [dict size $spef_files] != 2} {
+if {[dict size $spef_files] != 2} {
   set spef $::env(FLOW_DIR)/6_final.spef
-  if {$mode ne "func" || ![file exists $spef]} {
-    set spef $::env(FLOW_DIR)/eco_input.spef
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-    write_spef $spef
-  }
   set spef_files [dict create slow $spef fast $spef]
 }
 dict for {corner file} $spef_files {
@@ -53,37 +43,51 @@ foreach inst [$block getInsts] {
 # SCAN-IN BUFFERS
 # The chains are stitched after the ports are buffered, so a scan-in port can meet its first flop directly. Each
 # such port gets a buffer of its own at the pin.
-if {$mode eq "func"} {
-  set core [$block getCoreArea]
-  foreach bterm [$block getBTerms] {
-    if {![string match scan_in* [$bterm getName]]} continue
-    set net [$bterm getNet]
-    set loads [$net getITerms]
-    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
-    set box [$bterm getBBox]
-    set x [ord::dbu_to_microns [expr {max([$box xMin], [$core xMin])}]]
-    set y [ord::dbu_to_microns [expr {min([$box yMin], [$core yMax] - [ord::microns_to_dbu 2.16])}]]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -location [list $x $y] \
-      -buffer_name scan_in_buffer_[regsub -all {\D} [$bterm getName] {}]
-  }
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set box [$bterm getBBox]
+  set x [ord::dbu_to_microns [expr {max([$box xMin], [$core xMin])}]]
+  set y [ord::dbu_to_microns [expr {min([$box yMin], [$core yMax] - [ord::microns_to_dbu 2.16])}]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -location [list $x $y] \
+    -buffer_name scan_in_buffer_[regsub -all {\D} [$bterm getName] {}]
 }
 
-# REPAIR
-# Setup is repaired to zero and hold keeps 5 ps, so that the change stays small.
 global_route -start_incremental
-if {$mode eq "shift"} {
-  # With test_mode held high, OpenSTA passes no clock edge through a clock gate, which leaves every gated
-  # register untimed in this session. Sign-off times them, so test_mode is freed here.
-  unset_case_analysis [get_ports test_mode]
+
+# SHIFT HOLD BUFFERS
+# The shift session before this one lists the endpoints whose hold slack in shift is under 5 ps. Each gets
+# buffers in front of its own pin only, one for each 10 ps missing, which is about one buffer's delay at FF.
+# The pins are scan-in pins and the paths from the ring clock into the core clock, which at speed are scan
+# paths or bounded crossings, so the buffers cost no functional setup.
+set shift_list $::env(FLOW_DIR)/reports/eco_shift_hold.txt
+if {![file exists $shift_list]} {
+  utl::error FLW 70 "$shift_list is missing: run flow/eco_shift_list.tcl first"
 }
-if {$mode eq "func"} {
-  # repair_design passes over nets held by case analysis, and the scan enable then keeps its slow edges, so
-  # the test inputs are freed while it runs.
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  repair_timing -setup -setup_margin 0
+set shift_buffers 0
+set stream [open $shift_list]
+while {[gets $stream line] >= 0} {
+  lassign $line pin slack
+  set count [expr {int(ceil((5.0 - $slack) / 10.0))}]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] \
+      -buffer_name shift_hold_$shift_buffers -net_name shift_hold_net_$shift_buffers
+    incr shift_buffers
+  }
 }
+close $stream
+utl::report "Shift hold buffers: $shift_buffers"
+
+# REPAIR
+# repair_design passes over nets held by case analysis, and the scan enable then keeps its slow edges, so the
+# test inputs are freed while it runs. Setup repair keeps every buffer, so that the shift hold buffers stay.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
 repair_timing -hold -hold_margin 5
 
 # PLACEMENT OF NEW AND RESIZED CELLS
@@ -117,28 +121,6 @@ foreach inst [lsort -unique $changed] {
     if {$net eq "NULL" || [$net isSpecial]} continue
     dict set touched [$net getName] $net
   }
-}
-
-# TRUNK RULE
-# The kit's deck allows no wire at an even multiple of the minimum width, and no via narrower than its M6 or M7
-# wire, so a double-width trunk cannot pass. Nets on a widening rule get a spacing-only rule and are routed again.
-set spacing_rule [$block findNonDefaultRule clock_spacing]
-if {$spacing_rule eq "NULL"} {
-  create_ndr -name clock_spacing -spacing {M6:M7 *2}
-  set spacing_rule [$block findNonDefaultRule clock_spacing]
-}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL" || [$rule getName] eq "clock_spacing"} continue
-  set widened 0
-  foreach layer [[ord::get_db_tech] getLayers] {
-    set layer_rule [$rule getLayerRule $layer]
-    if {$layer_rule ne "NULL" && [$layer_rule getWidth] > [$layer getWidth]} { set widened 1 }
-  }
-  if {!$widened} continue
-  $net setNonDefaultRule $spacing_rule
-  dict set touched [$net getName] $net
-  utl::report "[$net getName]: rule [$rule getName] replaced by clock_spacing"
 }
 
 foreach net [dict values $touched] {

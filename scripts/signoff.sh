@@ -22,7 +22,11 @@ step clock_tree make clock_report CLOCK_DB=$flow/6_final.odb
 step scan_shift make scan_sim SCAN_DB=$flow/6_final.odb
 step reset make reset_sim
 
+# HAND-OFF VIEWS
+step views make views
+
 # SIGN-OFF COMMAND
-step signoff signoff run signoff/hollyhock_kf.toml --out "$out"
+# The run's main figures are written to runs/signoff.csv, which later runs are compared with.
+step signoff signoff run signoff/hollyhock_kf.toml --out "$out" --record
 
 summary
