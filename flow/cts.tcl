@@ -434,6 +434,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 
+# SCAN CHAINS BY CLOCK LEAF
+source [file dirname [info script]]/scan_restitch.tcl
+
 # TIMING REPAIR
 # Hold is repaired at both corners with 10 ps to spare. Setup keeps 10 ps only. Global-route parasitics read about
 # 43 ps worse on this block, and the repair at global route takes that up on the better estimate.

@@ -65,7 +65,7 @@ global_route -start_incremental
 # paths or bounded crossings, so the buffers cost no functional setup.
 set shift_list $::env(FLOW_DIR)/reports/eco_shift_hold.txt
 if {![file exists $shift_list]} {
-  utl::error FLW 70 "$shift_list is missing: run flow/eco_shift_list.tcl first"
+  utl::error FLW 90 "$shift_list is missing: run flow/eco_shift_list.tcl first"
 }
 set shift_buffers 0
 set stream [open $shift_list]
@@ -130,10 +130,21 @@ foreach net [dict values $touched] {
 utl::report "ECO: [llength [lsort -unique $changed]] cells changed, [dict size $touched] nets to route again"
 
 # ROUTING
+# The router can stop with DRT-1231 on a pin of an untouched net whose access a new neighbour has taken. The
+# whole block is then routed again from the guides, which keeps the placement and the global route.
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-detailed_route \
-  -output_drc $report_dir/eco_drc.rpt \
-  -verbose 1
+if {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  utl::warn FLW 91 "Incremental detailed route stopped ($message), so every signal net is routed again"
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+}
 check_antennas -report_file $report_dir/eco_antennas.rpt
 utl::report "Detailed route violations: [drt::detailed_route_num_drvs]"
 global_connect

@@ -35,11 +35,14 @@ source [file dirname [info script]]/clone_registers.tcl
 # the first pass instead, they held the cells to that pass's arrangement and pulled the blocks away
 # from their pins. Lockup latches and scan-out buffers start on the flop before them.
 source [file dirname [info script]]/scan_stitch.tcl
+
+# SCAN ENABLE TREE
+source [file dirname [info script]]/scan_enable_tree.tcl
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
-# repair_design passes over nets held by case analysis, which would leave scan_en driving every scan
-# flop unbuffered. The two test inputs are freed while it runs, then held again.
+# repair_design passes over nets held by case analysis, so the two test inputs are freed while it runs and held
+# again after. The scan-enable tree built above already meets its slew, and repair_design leaves it alone.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
