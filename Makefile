@@ -36,7 +36,7 @@ CTS_INPUTS       = flow/cts.tcl flow/cts_shift.tcl flow/scan_restitch.tcl flow/c
 GRT_INPUTS       = flow/global_route.tcl flow/libraries.tcl constraints/func.sdc $(FLOW_DIR)/cts.odb
 DRT_INPUTS       = flow/detail_route.tcl $(FLOW_DIR)/grt.odb
 FINAL_INPUTS     = flow/final.tcl flow/final_timing.tcl flow/libraries.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/route.odb
-ECO_INPUTS       = flow/eco_shift_list.tcl flow/eco.tcl flow/final.tcl flow/final_timing.tcl flow/libraries.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/final.hash
+ECO_INPUTS       = flow/eco_shift_list.tcl flow/eco.tcl flow/detail_route.tcl flow/final.tcl flow/final_timing.tcl flow/libraries.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/final.hash
 PLACE_INPUTS     = flow/place.tcl flow/clone_registers.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/channel_fill.tcl flow/pins.tcl flow/libraries.tcl constraints/func.sdc $(FLOW_DIR)/pdn.odb
 
 # A stage runs again only when the hash of its inputs, settings included, differs from the one it last finished with.
@@ -112,11 +112,13 @@ final: detail_route
 	$(call stage,final,$(FINAL_INPUTS),$(VT_FLAVOURS),$(FLOW_DIR)/6_final.odb,$(call FINAL_VIEWS,final))
 
 # The ECO reads 6_final.odb and writes it again, so it keys on the final stage's hash instead. A shift session
-# lists the shift hold misses first, and one functional session then mends both and routes once.
+# lists the shift hold misses first, one functional session then mends both and routes them globally, and the
+# detailed route runs as in its own stage.
 eco: final
 	$(call stage,eco,$(ECO_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS),$(FLOW_DIR)/eco.odb,\
 	  $(OPENROAD_RUN) flow/eco_shift_list.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco_shift_list.log; \
 	  $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco.log; \
+	  ROUTE_SOURCE=eco_guides.odb ROUTE_TARGET=eco.odb $(OPENROAD_RUN) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco_route.log; \
 	  FINAL_SOURCE=eco.odb $(call FINAL_VIEWS,eco_final))
 
 # CLOCK AND LAYOUT CHECKS

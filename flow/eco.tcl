@@ -106,47 +106,26 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 
-# WIRES OF TOUCHED NETS
-# Every net on a new, resized or moved cell loses its wires, so the router connects its pins afresh.
+# CHANGED CELLS
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
     lappend changed $inst
   }
 }
-set touched {}
-foreach inst [lsort -unique $changed] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
-  }
-}
+utl::report "ECO: [llength [lsort -unique $changed]] cells new, resized or moved"
 
-foreach net [dict values $touched] {
+# ROUTING
+# The changed nets are routed globally in the incremental session. Detailed routing then starts afresh from the
+# guides of every net, in a session of its own, as the detailed route stage does. Routed incrementally, the first
+# two trials of this ECO stopped with DRT-1231 on an SE pin of a net that kept its wires, and a second detailed
+# route in the same session ended with 1,495 markers.
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-utl::report "ECO: [llength [lsort -unique $changed]] cells changed, [dict size $touched] nets to route again"
-
-# ROUTING
-# The router can stop with DRT-1231 on a pin of an untouched net whose access a new neighbour has taken. The
-# whole block is then routed again from the guides, which keeps the placement and the global route.
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-if {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-  utl::warn FLW 91 "Incremental detailed route stopped ($message), so every signal net is routed again"
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-}
-check_antennas -report_file $report_dir/eco_antennas.rpt
-utl::report "Detailed route violations: [drt::detailed_route_num_drvs]"
 global_connect
 
-write_db $::env(FLOW_DIR)/eco.odb
+write_db $::env(FLOW_DIR)/eco_guides.odb

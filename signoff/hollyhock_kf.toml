@@ -56,3 +56,35 @@ scheme = "qualified"
 from = ["u_coeff.snapshot"]
 to = ["u_ring_node.counter_copy"]
 reason = "the counter snapshot is loaded at a swap and held until the next one; the ring copies it on the rise of its synchronised acknowledge"
+
+[[rebuilt]]
+committed = "views/hollyhock_kf.lef"
+built = "$flow/views/hollyhock_kf.lef"
+
+[[rebuilt]]
+committed = "views/hollyhock_kf_*.lib"
+built = "$flow/views/hollyhock_kf_*.lib"
+
+# Synthesis merges registers that hold equal values and drops constant ones, and it keeps other names for them
+# than the RTL reading does. The rtl check finds each of these only in the RTL or only in the netlist.
+[[retimed]]
+registers = [
+  "predict_out_entry[63]",
+  "u_core_reset.level_three_port",
+  "u_core_reset.port_hold",
+  "u_predict.lower_sum[*]",
+  "u_predict.weighted_piece[*]",
+  "u_predict.u_recip.error_seed[15]",
+  "u_predict.u_recip.product_seed[15]",
+  "u_predict.u_recip.product_offset[23]",
+  "u_predict.u_recip.seed_entry[*]",
+  "u_predict.u_recip.out_valid",
+  "u_update.u_recip.error_seed[15]",
+  "u_update.u_recip.product_seed[15]",
+  "u_update.u_recip.product_offset[23]",
+  "u_update.u_recip.seed_entry[*]",
+  "u_update.u_recip.out_valid",
+  "u_update.u_recip.*_exponent[*]",
+  "u_update.restart_state[*]",
+]
+reason = "synthesis merges equal registers (sign and constant bits of the reciprocal and predictor pipelines, equal valid and exponent stages, the reset tree's equal port levels) under names of its own, so these registers are compared by the random runs"

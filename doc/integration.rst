@@ -1,0 +1,294 @@
+Hollyhock-KF integration notes
+==============================
+
+``hollyhock_kf`` is one flat hard macro in ASAP7. It runs ``core_clk`` at 1.125 GHz (889 ps at SS) and the register ring on ``ring_clk`` at 100 MHz, and it contains eight ``fakeregfile_128x64`` SRAMs in a band along its south edge. These notes give what chip integration needs to place, supply, clock, time and test it. The behaviour at the ports is specified in the Hollyhock-KF interface document, and the design in the Hollyhock-KF specification.
+
+The design is not signed off yet (see Open items). Figures below come from run layout-3, the routed database in ``build/flow2``, and are to be refreshed from the release run.
+
+Views
+-----
+
+``make views`` writes the views below from the final database ``FLOW_DIR/6_final.odb`` into ``VIEW_DIR`` (``build/flow/views`` by default) and then runs the integration check. The GDS comes from the flow's final stage. The LEF and the three Liberty files are also committed in ``views/``, and ``views/MANIFEST`` holds the SHA-256 of the other views of the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``6_final.gds`` (flow folder)
+     - layout, written by the flow's final stage, with the SRAMs as empty cells
+   * - ``hollyhock_kf.lef``
+     - abstract: die size, signal pins on M4 and M5, supply pins on M9, obstructions
+   * - ``hollyhock_kf_ss.lib``, ``_tt``, ``_ff``
+     - timing models in functional mode
+   * - ``hollyhock_kf.v``
+     - netlist without fill and taps
+   * - ``hollyhock_kf_physical.v``
+     - netlist with every instance and the supply connections
+   * - ``hollyhock_kf.spef``
+     - parasitics of the one RC corner that the kit has
+   * - ``hollyhock_kf_func.sdc``, ``_shift``
+     - block constraints of each mode
+   * - ``hollyhock_kf_scan_chains.txt``
+     - scan chain order
+   * - ``hollyhock_kf_ss_derates.rpt``, ``_tt``, ``_ff``
+     - slack at every port with and without the OCV derates
+
+Outline and pins
+----------------
+
+The die is 186.624 x 127.44 um with its origin at the lower left corner. The core sits one placement step inside it on each side (183.17 x 123.12 um). The LEF obstructs M1 to M8 over the whole die, and M9 carries only the supply pins. Signal pins are 0.084 um deep and 0.024 um wide, on M4 on the west and east edges and on M5 on the north edge. No pin is on the south edge.
+
+Positions are pin centres in um from the die's origin, y on the west and east edges and x on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - position, um
+   * - west
+     - M4
+     - ``core_clk``
+     - 6.060
+   * - west
+     - M4
+     - ``core_rst_n``
+     - 6.156
+   * - west
+     - M4
+     - ``scan_out[11:0]``
+     - 6.252 to 25.740
+   * - west
+     - M4
+     - ``test_mode``
+     - 107.148
+   * - west
+     - M4
+     - ``scan_en``
+     - 124.812
+   * - west
+     - M4
+     - ``scan_in[11:0]``
+     - 125.292 to 126.348
+   * - north
+     - M5
+     - ``state_tdata``, ``state_tlast``, ``state_tuser``, ``state_tvalid``, ``state_tready``
+     - 20.940 to 62.124
+   * - north
+     - M5
+     - ``meas_tdata``, ``meas_tlast``, ``meas_tuser``, ``meas_tvalid``, ``meas_tready``
+     - 62.220 to 66.732
+   * - north
+     - M5
+     - ``post_tready``
+     - 124.428
+   * - north
+     - M5
+     - ``post_tvalid``, ``post_tlast``, ``post_tdata``, ``post_tuser``
+     - 146.316 to 184.908
+   * - east
+     - M4
+     - ``ring_clk``
+     - 81.420
+   * - east
+     - M4
+     - ``ring_in_data``, ``ring_in_valid``, ``ring_out_data``, ``ring_out_valid``
+     - 88.236 to 97.452
+   * - east
+     - M4
+     - ``ring_rst_n``
+     - 98.124
+
+The exact shape of every pin is in the LEF, and the integration check holds it to the final DEF.
+
+Supply
+------
+
+The block's grid ends in an M8 and M9 mesh whose M9 straps are its supply pins. The SoC's grid must land on all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps
+     - left edge of each strap, um
+     - extent
+   * - VDD
+     - 9
+     - 8.928, then every 21.6 um to 181.728
+     - 1.6 um wide, y from 2.151 to 125.289 um
+   * - VSS
+     - 9
+     - 4.928, then every 21.6 um to 177.728
+     - 1.6 um wide, y from 2.151 to 125.289 um
+
+Static IR drop was analysed with each SRAM at its own Liberty power plus 2.0 mW, about 8.2 mW each on the workload (65.5 mW for the eight). The block's power on the workload is 90.9 mW (sign-off run signoff-C on layout-3). The limit is 2% per rail, measured from the M9 pins inward, so it is the block's share only, and the SoC's drop up to the pins adds to it. The block does not meet its share yet (Open items).
+
+Clocks
+------
+
+``core_clk`` enters on the west edge 6 um above the south-west corner, where the SoC's clock spine ends. Its tree has a root buffer at the pin, a trunk to the centre of the loads and one branch per quadrant. ``ring_clk`` enters on the east edge and has a tree of its own. The two clocks are asynchronous in functional mode.
+
+Insertion and skew over every sink, SRAM clock pins included, from ``make clock_report`` on the routed and extracted database of layout-3:
+
+==========  ======  ==========  ==========  ==========  ========
+clock       corner  min, ps     mean, ps    max, ps     skew, ps
+==========  ======  ==========  ==========  ==========  ========
+core_clk    SS      237.5       270.5       296.6       59.1
+core_clk    FF      135.6       154.0       170.0       34.3
+ring_clk    SS      192.0       207.0       222.5       30.5
+==========  ======  ==========  ==========  ==========  ========
+
+The limits are 350 ps insertion and 80 ps skew. The Liberty models carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin, for a clock tree tool to balance against (202.4 and 271.6 ps for ``core_clk`` at SS, 158.4 and 201.0 ps for ``ring_clk``). These are lower than the figures above, partly because the models have no derates. We have not traced the rest of the difference.
+
+Port budgets
+------------
+
+Every port budget is an input or output delay counted from the mean clock arrival at the block's registers, so the SoC must clock the neighbouring registers in balance with the block's own, not with its clock pin. Each budget is the part of the period that the SoC takes outside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget, ps
+     - block slack at SS, ps
+     - check slack at SS, ps
+   * - ``state_*`` and ``meas_*`` inputs, ``post_tready``
+     - core_clk
+     - 400 in
+     - +60.0
+     - +73.0
+   * - ``post_*`` outputs, ``state_tready``, ``meas_tready``
+     - core_clk
+     - 445 out
+     - +232.4
+     - +182.7
+   * - ``ring_in_*``
+     - ring_clk
+     - 4,000 in
+     - +5,752.7
+     - +5,764.0
+   * - ``ring_out_*``
+     - ring_clk
+     - 4,000 out
+     - +5,759.8
+     - +5,730.1
+   * - ``core_rst_n``, ``ring_rst_n``
+     - own clock
+     - 400 in, at most 889 to the synchroniser
+     - +184.4, +254.2
+     -
+   * - ``scan_in``
+     - core_clk
+     - 400 in (4,000 in shift)
+     - +180.8
+     -
+   * - ``scan_out``
+     - core_clk
+     - 445 out (4,000 in shift)
+     - +116.0
+     -
+
+The block slack is the worst over the group in the block's own session at SS, with extracted parasitics and the derates. The check slack is from the integration check on the Liberty model, which has no derates. Every input reaches its registers through a few gates at most, and every output leaves a register (Hollyhock-KF interface, Ports).
+
+Hold at the inputs is timed with 0 ps minimum input delay behind a BUFx2 driver, and it is met at FF with little to spare. The model sessions have no driver, and there ``meas_tvalid`` misses hold at FF by 3.0 ps, so the SoC's path into ``meas_tvalid`` must be no faster than one BUFx2 stage.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pin. Each is synchronised into its own clock inside the block, so the SoC may assert and release them without regard to either clock. The minimum lengths are:
+
+===============  ===================================================
+reset            minimum length
+===============  ===================================================
+``core_rst_n``   16 ``core_clk`` cycles low, with ``core_clk`` running
+``ring_rst_n``   16 ``ring_clk`` cycles low, with ``ring_clk`` running
+===============  ===================================================
+
+When each port closes and opens around a reset, and what a reset of one domain alone does, is specified in Hollyhock-KF interface, Resets.
+
+Modes and test pins
+-------------------
+
+==============  =================================================  ===================================================
+pin or clock    functional (``func``)                              scan shift (``shift``)
+==============  =================================================  ===================================================
+``scan_en``     0                                                  1
+``test_mode``   0                                                  1, every clock gate held open
+``core_clk``    889 ps                                             10 ns, in phase with ``ring_clk`` from one source
+``ring_clk``    10 ns, asynchronous to ``core_clk``                10 ns, in phase with ``core_clk`` from one source
+resets          asserted as the SoC needs                          both held high (released)
+==============  =================================================  ===================================================
+
+The integration SDC files are the block's own constraints for each mode, written with ideal clocks and port delays from the clock edge. Two kinds of lines in them concern the block alone: the 10% derate on the SRAM cell and the ``set_max_delay`` and ``set_false_path -hold`` pairs between ``core_clk`` and ``ring_clk``, which cover crossings inside the block. They must not be applied to the SoC's own paths between those clocks.
+
+Note that OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so a shift-mode analysis with ``test_mode`` at 1 leaves the gated registers untimed. Our own shift sessions free ``test_mode`` for that reason.
+
+Scan chains
+-----------
+
+Full scan runs in 12 chains, chain N from ``scan_in[N]`` to ``scan_out[N]``. Chain 0 holds 945 flops and chains 1 to 11 hold 946 each (11,351 in all). Chain 3 passes into the ring clock's flops and back through two lockup latches (``scan_lockup_0`` and ``scan_lockup_1``), each open while the launching clock is low, so shift works with both clocks in phase.
+
+Each flop's SI takes the previous flop's QN, so the chains invert along their length. ``hollyhock_kf_scan_chains.txt`` gives, for each chain, a header line (chain, scan-in port, scan-out port, flop count, polarity at the scan-out port) and then every flop and latch in shift order with its polarity, which is ``true`` where the cell's input carries the bit as it entered at ``scan_in`` and ``inverted`` otherwise. Names are those of the DEF. ``make views`` traces the chains on the final database from each ``scan_in`` port through SI and QN, hold buffers and lockup latches, and fails if a chain branches, breaks or leaves a scan flop out.
+
+What the models and GDS leave out
+---------------------------------
+
+- The kit has only a typical Liberty view of ``fakeregfile_128x64``, so every corner's model uses it. The block's own constraints put a 10% derate on the SRAM's cells for this reason. Figures that rest on the SRAM's timing at SS and FF are estimates.
+- ``write_timing_model`` leaves out the constraints' derates (5% OCV and 10% on the SRAM). The margin that they take is measured at every port as the slack without derates less the slack with them, in the block's own session:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - ports
+       - SS, ps
+       - TT, ps
+       - FF, ps
+     * - stream inputs
+       - 26.8 to 38.1
+       - 20.6 to 28.4
+       - 17.5 to 25.1
+     * - stream outputs
+       - 6.0 to 8.8
+       - 4.3 to 6.2
+       - 3.3 to 4.7
+     * - ring inputs
+       - 23.4 to 26.1
+       - 17.9 to 19.6
+       - 15.1 to 16.3
+     * - ring outputs
+       - 8.7 to 10.2
+       - 5.9 to 6.8
+       - 4.3 to 4.9
+
+  Slack read from the models is higher by that much. The SoC's analysis must add its own derate on the block's arcs or keep that margin.
+- The models hold functional-mode arcs only. Shift mode is timed at 10 ns on the block's own database.
+- The models leave out the clock uncertainty (27 ps setup, 8 ps hold), which the SoC's constraints supply.
+- The kit's extraction rules have one corner, so one SPEF serves SS, TT and FF, and no corner scales the wires.
+- The GDS holds the SRAMs as empty cells named ``fakeregfile_128x64`` (eight instances), because the kit ships no layout for them. DRC and LVS at the SoC must treat them as black boxes or merge a real SRAM layout.
+
+Integration check
+-----------------
+
+``make views`` ends with ``make check_views``, which runs ``flow/check_views.tcl`` in a fresh OpenROAD session. It reads the kit's tech LEF, the block LEF and the Liberty of every corner (no cell LEF is needed, since the wrapper holds the macro alone), and writes a wrapper netlist that instantiates the macro. It then checks:
+
+- the LEF size against the final DEF's die, and every pin's direction, layer, shape and edge against the final DEF,
+- VDD and VSS as M9 pins equal to the DEF's, obstructions over the whole die on M1 to M7, and none on M9,
+- every Liberty file's pins against the LEF,
+- every stream and ring port at SS against its budget, with ``core_clk`` at 889 ps, 27 ps setup uncertainty and 5 fF on every output.
+
+The neighbouring registers are taken to be clocked within the macro's own clock tree paths: inputs are launched at the late end and outputs captured at the early end, which is more severe than the block's own reference at the mean. It prints a PASS or FAIL line per item and exits with an error on any failure. On layout-3 it passed all 20 items, with the worst port at +73.0 ps (``post_tready``). It was seen to fail on a LEF with ``meas_tdata[0]`` moved to the west edge and on a Liberty file with the setup arc of ``state_tvalid`` raised by 500 ps.
+
+Open items
+----------
+
+These stand in the sign-off pending list and bear on integration:
+
+- Hold in shift mode misses by 63.2 ps at SS on 349 core-clock registers fed from ring-clock registers.
+- Static IR drop is 3.45% on VDD and 3.44% on VSS against the 2% share, worst at the SRAMs.
+- 189 scan-enable pins in the SRAM band exceed 320 ps slew at SS (worst 380 ps).
+- Nine clock pins behind one leaf buffer reach 101.5 ps slew at TT against 60 ps.
+- 242 registers of the coefficient counters and their snapshot differ from the RTL in the register check, while equivalence and the testbench on both netlists pass.
