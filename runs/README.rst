@@ -138,3 +138,14 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - 0 (router and deck, after the ECO)
      - 13,484 (60%)
      - layout.rst, signoff.rst
+   * - layout-4
+     - b96221b, scripts of effc660
+     - final stage; ECO stopped (DRT-1231)
+     - yes
+     - +26.1 (final, extracted)
+     - 0
+     - -8.1 func, -11.9 shift (final, extracted)
+     - 0
+     - 0 (router, before the ECO)
+     - 13,556 (60%, global route)
+     - closure.rst

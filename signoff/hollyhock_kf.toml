@@ -78,13 +78,9 @@ registers = [
   "u_predict.u_recip.product_seed[15]",
   "u_predict.u_recip.product_offset[23]",
   "u_predict.u_recip.seed_entry[*]",
-  "u_predict.u_recip.out_valid",
   "u_update.u_recip.error_seed[15]",
   "u_update.u_recip.product_seed[15]",
   "u_update.u_recip.product_offset[23]",
   "u_update.u_recip.seed_entry[*]",
-  "u_update.u_recip.out_valid",
-  "u_update.u_recip.*_exponent[*]",
-  "u_update.restart_state[*]",
 ]
-reason = "synthesis merges equal registers (sign and constant bits of the reciprocal and predictor pipelines, equal valid and exponent stages, the reset tree's equal port levels) under names of its own, so these registers are compared by the random runs"
+reason = "synthesis merges equal registers (sign and constant bits of the reciprocal and predictor pipelines, the reset tree's equal port levels) under names of its own, so these registers are compared by the random runs"

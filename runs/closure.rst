@@ -1,0 +1,68 @@
+Closure of the first sign-off misses
+====================================
+
+Signoff-C (layout-3, RTL 820b5a5) left five misses: shift hold, scan-enable slew, clock pin slew, IR drop and the rtl check. We worked each at its cause and judged the fixes at placement, the tree or global route, on layout-3's placement or on run layout-4. Layout-4 is the current RTL (b96221b) with the tree and ECO scripts of effc660, built to the final stage at 8 threads; its ECO and a full run of the later scripts are still to come.
+
+rtl check
+---------
+
+The rtl check found 242 registers differing, all in ``u_coeff.counter`` and ``u_coeff.snapshot``. The counter array was written element by element from eleven generate processes, and the synthesized netlist and the RTL reading named its bits differently (the netlist had ``u_coeff.counter[0][16]`` and up with no partner). Each counter is now the register ``count`` of its own generate block. Bench, coverage and mutants passed again on the new RTL.
+
+On layout-4's netlist the counters pass, and 82 registers differ instead: ``u_predict.u_recip.correction_base[15]`` and the like, ``u_update.out_state`` and ``u_core_reset.port_hold``. The tool's note says every difference comes through registers found only in the RTL (48, such as ``u_predict.lower_sum``) or only in the netlist (25, such as ``u_predict.u_recip.out_valid``), which synthesis merges under other names. The RTL-side ones are now listed under ``[[retimed]]``. A first list that also named netlist-side registers was refused (``'u_predict.u_recip.out_valid' matches no register of the RTL``); the corrected list has not been rerun.
+
+Shift hold
+----------
+
+In shift both clocks come in phase from one source. On layout-3 the ring tree arrived at 192 to 222 ps and the core tree at 237 to 297 ps (SS, extracted), so paths from the shadow bank into the active bank missed hold by 63.2 ps. The flow had never timed them, because its shift sessions held ``test_mode`` high.
+
+The tree stage now puts delay buffers behind the ring root until the middle of the ring's arrivals reaches the core clock's, and a shift session (``cts_shift.tcl``, ``test_mode`` free) repairs shift hold before routing. The ECO lists shift hold misses in a shift session and mends them in the functional session.
+
+========================================  ====================  ====================
+layout-4, SS                              before                after
+========================================  ====================  ====================
+ring_clk arrivals at the tree stage       197.9 to 229.0 ps     289.7 to 320.7 ps (3 buffers)
+core_clk arrivals at the tree stage       266.8 to 326.1 ps     unchanged
+shift hold after the tree                 -27.5 ps, 687 ends    +9.9 ps (1,132 buffers)
+shift hold, routed and extracted          (-63.2 ps, layout-3)  -11.9 ps, scan-in pins only
+========================================  ====================  ====================
+
+Scan-in hold buffers
+--------------------
+
+Chains stitched by location before the tree put flops of different clock leaves next to each other, and the tree stage then added about 7,900 hold buffers, most on scan-in pins. ``scan_restitch.tcl`` reorders each chain after the tree by clock leaf, with the same flops, ends, lockup latches and synchroniser order. On layout-3's placement: leaf changes along the chains 7,472 before and 1,558 after, hold buffers 7,909 before and 2,945 after, scan wire 19.3 mm before and 32.6 mm after. scan_sim passed 12 of 12 chains on that database. Layout-4 predates this change (7,538 hold buffers at the tree, 60% placed after it).
+
+Scan-enable slew
+----------------
+
+``scan_en`` reached its SE pins through whatever ``repair_design`` built, and after routing 189 pins in the SRAM banks were still over 320 ps. ``scan_enable_tree.tcl`` now builds its tree at placement: at most 20 SE pins a BUFx4 leaf, 12 leaves a cluster, 8 clusters a branch, and trunks repeated every 60 um. On layout-3's placement the worst SE slew at global route fell from 502 ps (2,444 pins over 320 ps) to 114 ps.
+
+Clock pin slew
+--------------
+
+Nine copies of ``u_read_select/read_bank[0]`` along the band hung on one leaf of a gated clock, 101.6 ps at TT against 60 ps. The tree stage now splits every leaf with a clock pin over 45 ps at SS in two, moves the leaf buffer to one half and gives the other half a copy of it. On layout-3's tree: 123 ps before, 40.8 ps after (SS, placement estimates). Leaves also hold at most 24 sinks within 50 um now, which by itself did not change that leaf.
+
+IR drop
+-------
+
+We solved the grid from sign-off's own run and followed the current back from the worst node. From the M9 pins to M8 the drop was under 0.6 mV. It built up along M7 joints (up to 9.5 mV) and M6 rows (up to 12.6 mV), because the only joints to M8 lay under the M9 straps, 21.6 um apart, none over most SRAMs. The grid now has two M7 pairs over each SRAM, M8 every 5.4 um (M8 carries no signals), and the core M5 straps at an offset that brings one within 4.2 um of every channel cell.
+
+================================  =========  =========
+sign-off IR on layout-3           VDD        VSS
+================================  =========  =========
+old grid                          3.45%      3.44%
+SRAM M7 pairs only                2.34%      3.00%
+plus M8 at 5.4 um                 1.56%      1.62%
+plus M5 offset (committed)        1.42%      1.23%
+================================  =========  =========
+
+The figures come from layout-3 with its grid removed and the new one put in, so they are an estimate for IR only. At global route on the new grid's placement: no overflow, M7 capacity 1.9% lower over the block.
+
+ECO routing
+-----------
+
+Layout-4's ECO stopped with ``[ERROR DRT-1231] Pin u_coeff/transform\[131\]$_DFF_P_/SE does not have access point`` in its incremental detailed route, at 8 threads and again in a trial at 4. A second detailed route in the same session ended with 1,495 markers. The ECO now routes the changed nets globally, removes every signal wire and writes the database, and the detailed route stage's script routes it from the guides in a fresh session. That trial had not finished when this record was written.
+
+Not run
+-------
+
+No whole sign-off run has been made on the current flow. The first full run from a clean checkout of d1f2d1d was started, but it cannot finish within this session.

@@ -4,7 +4,7 @@ Hollyhock-KF is the disparity-state Kalman tracker of a stereo driver-assist SoC
 
 ![Routed layout of run layout-3 before its ECO: SRAM band on the south edge, M8 and M9 mesh over the core](runs/layout.png)
 
-The design is **not signed off**. The RTL is frozen (commit 820b5a5), and the frozen design has been taken to a routed database and GDS with an ECO round. The `signoff run` on it does not pass; every miss is listed below and in `signoff/pending`.
+The design is **not signed off**. The RTL was frozen at 820b5a5 and changed once since, at b96221b, to give each event counter a single writer. The figures below come from run layout-3 and its sign-off runs (signoff-B, signoff-C). The flow has since been changed at the cause of each miss (runs/closure.rst), and those changes have been judged at placement, the tree, global route or on trial databases, but no whole sign-off run has yet been made on them. Every miss is listed under Open and in `signoff/pending`.
 
 ## Targets
 
@@ -25,7 +25,7 @@ Figures come from the runs named in each row. The frozen RTL is commit 820b5a5. 
 | register fanout, routed, through buffers and inverters | at most 24 sinks | 21 | `make fanout`, layout-3 |
 | SLVT share | at most 35% of cells | 14.8% | `make vt_share`, layout-3 |
 | utilization and outline | 54%, 3:2 | 53.4% at the floorplan, 55.4% placed, 60.2% routed; core 183.17 x 123.12 um | layout-3, signoff-C |
-| cells | about 50,000 | 66,989 synthesized, 78,196 placed with tree, repair and ECO | signoff-C |
+| cells | about 50,000, corrected to about 67,000 at 8 rows (runs/synthesis_window_rows.rst) | 66,989 synthesized, 78,196 placed with tree, repair and ECO | signoff-C |
 | static IR drop | within 2% per rail | 3.45% VDD, 3.44% VSS | signoff-C |
 | DRC, LVS | clean | DRC clean after the ECO in the 50 of 247 windows that the run drew (18 trunk markers before); LVS clean | signoff-C, signoff-B |
 | power at the workload | | 90.9 mW (65.5 mW of it SRAM, see Open) | signoff-C |
@@ -42,17 +42,17 @@ Closed:
 - Own sign-off scripts, each seen failing once (runs/own_checks.rst): floorplan and scan targets, register fanout, SLVT share, insertion and skew over every sink, scan shift through every chain, four-state reset.
 - Sign-off checks that pass on layout-3 after its ECO (signoff-C): lock, design, bench, coverage, gatesim, size, equiv, structure, crossings, placement, macros, grid, routing, drc (in the windows drawn), lvs, power, corners, parasitics, exceptions, constrained, sdc, goals. Mutants passed in signoff-B on the same RTL (86.7% and 85%). The main figures are recorded in `runs/signoff.csv`, which `signoff run --record` wrote from signoff-C.
 
-Open (the sign-off misses stand in `signoff/pending` with their figures):
+Open (the sign-off misses stand in `signoff/pending` with their figures). Each has a fix in the flow at commit d1f2d1d or later, described with its trial figures in runs/closure.rst, and none has been through a sign-off run yet:
 
-- Hold in shift, -63.2 ps at SS on 349 D pins of core registers fed from the ring clock. The flow's shift sessions held `test_mode` high, which makes OpenSTA pass no clock through the clock gates, so they never saw these paths. An ECO round for shift that frees `test_mode` found them, but its routing failed (runs/layout.rst), so the ECO runs the functional round only.
-- Static IR drop 3.45% against 2%, worst at the SRAMs. Sign-off adds the specification's 2.0 mW to each SRAM's own Liberty power, which gives 65.5 mW for the eight SRAMs where the specification asks for 16 mW, so the figure overstates the SRAM load. The grid over the band needs more straps in any case.
-- Clock pin slew of 101.5 ps at TT on nine register copies behind one leaf buffer, against 60 ps.
-- The `rtl` check finds 242 registers differing from the RTL, all in the coefficient counters and their snapshot, while `equiv` and the bench on both netlists pass.
-- The clock trunk's double-width rule breaks the kit's width rules (18 markers before the ECO). The ECO reroutes the trunk with a spacing-only rule, which cleared them, and the tree stage still has to take that rule itself.
-- Hold repair after the tree adds about 7,900 buffers, most of them on scan-in pins, because chains are stitched by location before the tree. Stitching again after the tree would save most of them.
-- Window depth: we kept 8 rows (65,139 / 66,916 / 69,028 cells at 6 / 8 / 10 rows; runs/synthesis_window_rows.rst).
-- Scan-enable slew: 189 SE pins in the SRAM banks over 320 ps at SS after the ECO's repair.
-- `make signoff` has not been run from a clean checkout. Layout-3 was built stage by stage, and after a script edit stopped the ECO's make, its final views were run by hand with the Makefile's own commands.
+- Hold in shift, -63.2 ps at SS on 349 ring-to-core D pins (signoff-C). The tree stage now matches the ring clock to the core clock and repairs hold in a shift session with `test_mode` free; run layout-4 read -11.9 ps before its ECO, on scan-in pins only, and the ECO now mends shift hold from a shift session's list.
+- Scan-enable slew, 189 SE pins over 320 ps (signoff-C). `scan_en` now has a buffer tree built at placement (114 ps worst at global route on layout-3's placement).
+- Clock pin slew, 101.6 ps at TT on nine register copies (signoff-C). The tree stage now splits slow leaves (123 to 41 ps at SS on placement estimates).
+- Static IR drop, 3.45% and 3.44% against 2% (signoff-C), with each SRAM analysed at its own Liberty power plus the specification's 2.0 mW, about 8.2 mW on the workload. A grid that holds 2% under that load also holds it at 2.0 mW per SRAM. The new grid read 1.42% and 1.23% in sign-off's IR check on layout-3 with the grid put in.
+- The `rtl` check: the counter array is fixed, and on layout-4's netlist 82 registers differ behind registers that synthesis merges under other names. Those are now listed as retimed; not rerun.
+- Hold buffers after the tree: about 7,900 on layout-3, 2,945 with the chains reordered by clock leaf (layout-3's placement).
+- The ECO's incremental detailed route stopped with DRT-1231 on layout-4; it now routes every net from the guides in a fresh session, not yet finished in a trial.
+- `views/` holds layout-3's LEF and Liberty, so the rebuilt check fails until they are replaced from the first full run of the current flow.
+- `make signoff` has not yet completed from a clean checkout. A run of d1f2d1d was started and is expected to take about three and a half hours.
 
 ## Building and testing
 
@@ -64,7 +64,7 @@ The tools are those installed on the machine: `signoff` (the sign-off command, w
 | `make ci` | model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, `make place`, `signoff run --early` on the placed database, `make check`, `make fanout` on the placed database |
 | `make signoff` | rebuilds to GDS with the ECO (`make eco`), runs the project's own checks on the result (`check`, `fanout`, `vt_share`, `clock_report`, `scan_sim`, `reset_sim`) and then `signoff run` on the whole design; hours long |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `global_route`, `detail_route`, `final`, `eco` | the flow stages, each redone only when the content of its inputs changes |
-| `make views` | LEF, Liberty at SS, TT and FF (one corner per session), netlist, SPEF and SDC of the final database, in `build/flow/views` |
+| `make views` | from the final database: LEF, Liberty at SS, TT and FF (one corner per session), netlists with and without physical cells, SPEF, SDC by mode, scan chain order and a manifest, in `build/flow/views`, then the integration check (`flow/check_views.tcl`) |
 | `make check`, `fanout`, `clock_report`, `scan_sim`, `reset_sim` | floorplan and scan targets, register fanout through buffers and inverters, insertion and skew over every sink, scan shift through every chain, four-state reset run in Icarus |
 | `make picture` | layout picture |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
