@@ -48,6 +48,25 @@ foreach inst [$block getInsts] {
 }
 
 puts [format "Registers %d, largest fanout %d, over %d: %d" $registers $worst $limit $over]
+
+# REGISTER COPIES
+# The placed netlist's copies are named after their register with _copy<pass>_<index>.
+set copies 0
+array set copies_by_unit {}
+array set copied_registers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} continue
+  if {![regexp {^(.*)_copy[0-9]+_[0-9]+$} [$inst getName] -> original]} continue
+  incr copies
+  set copied_registers($original) 1
+  set unit [string map {\\ ""} [lindex [split $original "./"] 0]]
+  if {![info exists copies_by_unit($unit)]} { set copies_by_unit($unit) 0 }
+  incr copies_by_unit($unit)
+}
+puts [format "Register copies %d of %d registers" $copies [array size copied_registers]]
+foreach unit [lsort [array names copies_by_unit]] {
+  puts [format "  %-24s %5d copies" $unit $copies_by_unit($unit)]
+}
 if {$over > 0} {
   puts "FAIL register fanout"
   exit 1

@@ -8,7 +8,23 @@ rtl check
 
 The rtl check found 242 registers differing, all in ``u_coeff.counter`` and ``u_coeff.snapshot``. The counter array was written element by element from eleven generate processes, and the synthesized netlist and the RTL reading named its bits differently (the netlist had ``u_coeff.counter[0][16]`` and up with no partner). Each counter is now the register ``count`` of its own generate block. Bench, coverage and mutants passed again on the new RTL.
 
-On layout-4's netlist the counters pass, and 82 registers differ instead: ``u_predict.u_recip.correction_base[15]`` and the like, ``u_update.out_state`` and ``u_core_reset.port_hold``. The tool's note says every difference comes through registers found only in the RTL (48, such as ``u_predict.lower_sum``) or only in the netlist (25, such as ``u_predict.u_recip.out_valid``), which synthesis merges under other names. The RTL-side ones are now listed under ``[[retimed]]``. A first list that also named netlist-side registers was refused (``'u_predict.u_recip.out_valid' matches no register of the RTL``); the corrected list has not been rerun.
+On layout-4's netlist the counters pass, and 82 registers differ instead: ``u_predict.u_recip.correction_base[15]`` and the like, ``u_update.out_state`` and ``u_core_reset.port_hold``. The tool's note says every difference comes through registers found only in the RTL (48, such as ``u_predict.lower_sum``) or only in the netlist (25, such as ``u_predict.u_recip.out_valid``), which synthesis merges under other names. We then tried the ``[[retimed]]`` list three times, each on layout-4's netlist with ``--only rtl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - list
+     - result
+   * - RTL-side and netlist-side names
+     - refused: ``'u_predict.u_recip.out_valid' matches no register of the RTL``
+   * - whole buses of the RTL side (``u_predict.lower_sum[*]``, ``seed_entry[*]`` and so on)
+     - 3,830 of 10,606 registers differ, 495 RTL registers without partner
+   * - the 48 RTL-only bits by name (committed)
+     - 82 of 11,564 differ, unchanged, and nine of them are reached by no listed register
+
+Whole buses take hundreds of registers that do have partners out of the pairing, and the random runs then start them from states that do not match, so nearly everything downstream diverges. The exact list is correct use but moves nothing: the 82 points stay ``unmatched registers`` in points.txt. One of them is the simplest possible merge. In ``kf_reset_tree`` both ``level_three_port`` and the kept ``level_three[0]`` load ``level_two[0]``, synthesis keeps one flop for both, and ``port_hold`` (``synchronised || level_three_port``) is reported as differing.
+
+To see whether the check mishandles such a merge, we took ``kf_reset_tree`` out on its own, with the flow's synthesis steps, scan swap and register copies, and ran ``signoff run --only rtl`` on it. Every correct netlist passed (``pass registers: 20 of 20``), with the leaves and ``level_three_port`` merged into one copied flop named as in layout-4, and a netlist with ``port_hold`` moved to ``level_two`` failed on ``u_core_reset.port_hold``. So the check handles a plain merge, and the full design's failure lies elsewhere. Points.txt on the full design says ``unmatched``, where the small design's broken netlist says ``differs``, and 25 netlist flops are named after RTL wires rather than registers (``u_update.restart_state[25]``, ``u_predict.u_recip.out_valid``), which Yosys's ``rename -wire`` gives them. The pairing of those flops is the next thing to fix, by keeping register names through synthesis. That changes the netlist, so it needs a full rebuild and was not started in this session.
 
 Shift hold
 ----------

@@ -358,6 +358,17 @@ module hollyhock_kf_tb;
     last_post_edge = core_cycle;
   endfunction
 
+  // A source presents its next beat when its port is empty or the beat on it is taken.
+`define STREAM_SOURCE(NAME) \
+    if (restart || !(NAME``_tvalid && !NAME``_fire)) begin \
+      if (NAME``_may_present(NAME``_index)) begin \
+        NAME``_tvalid <= 1'b1; \
+        {NAME``_tuser, NAME``_tlast, NAME``_tdata} <= NAME``_memory[NAME``_index]; \
+      end else begin \
+        NAME``_tvalid <= 1'b0; \
+      end \
+    end
+
   // CORE SIDE
   // Inputs are driven with nonblocking assignments at the rising edge, and every
   // output is read as it stood before the edge.
@@ -451,29 +462,15 @@ module hollyhock_kf_tb;
       stripe_seen = 0;
     end
 
-    // STATE SOURCE
-    if (restart || !(state_tvalid && !state_fire)) begin
-      if (state_may_present(state_index)) begin
-        state_tvalid <= 1'b1;
-        {state_tuser, state_tlast, state_tdata} <= state_memory[state_index];
-      end else begin
-        state_tvalid <= 1'b0;
-      end
-    end
-
-    // MEASUREMENT SOURCE
-    if (restart || !(meas_tvalid && !meas_fire)) begin
-      if (meas_may_present(meas_index)) begin
-        meas_tvalid <= 1'b1;
-        {meas_tuser, meas_tlast, meas_tdata} <= meas_memory[meas_index];
-      end else begin
-        meas_tvalid <= 1'b0;
-      end
-    end
+    // SOURCES
+    `STREAM_SOURCE(state)
+    `STREAM_SOURCE(meas)
 
     // POSTERIOR SINK
     post_tready <= post_ready_next();
   end
+
+`undef STREAM_SOURCE
 
   // RING SIDE MONITOR
   int  ring_low_edges = 0;
@@ -1016,16 +1013,29 @@ module hollyhock_kf_tb;
     frame_permit = frame + 1;
   endtask
 
-  // Late commit, counted as a wait
-  task automatic commit_late_body(input int frame);
+  // Frame start presented with its commit held back, so the block waits
+  task automatic hold_commit(input int frame);
     if (shadow_frame != frame)
       load_shadow(frame);
     frame_permit = frame + 1;
     while (post_index < frame_first[frame])
       idle_or_noise();
     wait_core_cycles(300);
+  endtask
+
+  // Late commit, counted as a wait
+  task automatic commit_late_body(input int frame);
+    hold_commit(frame);
     extra_wait[frame]++;
     commit_frame(frame);
+  endtask
+
+  // Frame 0 again after a restart, once the window is clear
+  task automatic prepare_frame_zero();
+    if (shadow_frame != 0)
+      load_shadow(0);
+    while (core_high_edges < 300)
+      idle_or_noise();
   endtask
 
   // Deferred commit, so that a core reset in mid-traffic leaves none pending
@@ -1119,262 +1129,65 @@ module hollyhock_kf_tb;
   endtask
 
   // OPERATION SERVERS
-  int ring_noise_request = 0;
-
-  initial begin : ring_noise_server
-    forever begin
-      wait (ring_noise_request != 0);
-      ring_noise_body();
-      ring_noise_request = 0;
-    end
-  end
-
-  task automatic ring_noise();
-    ring_noise_request = 1;
-    wait (ring_noise_request == 0);
+  // These are served like ring_access. The task NAME loads its arguments into NAME_ARGUMENT
+  // variables and raises NAME_request, and the process NAME_server runs NAME_body and clears it.
+`define OPERATION(NAME, DECLARATIONS, FORMALS, ACTUALS, LOADS) \
+  int NAME``_request = 0; \
+  DECLARATIONS \
+  initial begin : NAME``_server \
+    forever begin \
+      wait (NAME``_request != 0); \
+      NAME``_body ACTUALS; \
+      NAME``_request = 0; \
+    end \
+  end \
+  task automatic NAME FORMALS; \
+    LOADS \
+    NAME``_request = 1; \
+    wait (NAME``_request == 0); \
   endtask
 
-  int load_shadow_request = 0;
-  int load_shadow_frame;
+`define OPERATION_0(NAME) \
+  `OPERATION(NAME, , (), (), )
 
-  initial begin : load_shadow_server
-    forever begin
-      wait (load_shadow_request != 0);
-      load_shadow_body(load_shadow_frame);
-      load_shadow_request = 0;
-    end
-  end
+`define OPERATION_1(NAME, TYPE_1, ARGUMENT_1) \
+  `OPERATION(NAME, TYPE_1 NAME``_``ARGUMENT_1;, (input TYPE_1 ARGUMENT_1), (NAME``_``ARGUMENT_1), \
+             NAME``_``ARGUMENT_1 = ARGUMENT_1;)
 
-  task automatic load_shadow(input int frame);
-    load_shadow_frame = frame;
-    load_shadow_request = 1;
-    wait (load_shadow_request == 0);
-  endtask
+`define OPERATION_2(NAME, TYPE_1, ARGUMENT_1, TYPE_2, ARGUMENT_2) \
+  `OPERATION(NAME, TYPE_1 NAME``_``ARGUMENT_1; TYPE_2 NAME``_``ARGUMENT_2;, \
+             (input TYPE_1 ARGUMENT_1, input TYPE_2 ARGUMENT_2), \
+             (NAME``_``ARGUMENT_1, NAME``_``ARGUMENT_2), \
+             NAME``_``ARGUMENT_1 = ARGUMENT_1; NAME``_``ARGUMENT_2 = ARGUMENT_2;)
 
-  int check_counters_request = 0;
-  int check_counters_frame;
-  bit check_counters_allow_previous;
+`define OPERATION_3(NAME, TYPE_1, ARGUMENT_1, TYPE_2, ARGUMENT_2, TYPE_3, ARGUMENT_3) \
+  `OPERATION(NAME, TYPE_1 NAME``_``ARGUMENT_1; TYPE_2 NAME``_``ARGUMENT_2; TYPE_3 NAME``_``ARGUMENT_3;, \
+             (input TYPE_1 ARGUMENT_1, input TYPE_2 ARGUMENT_2, input TYPE_3 ARGUMENT_3), \
+             (NAME``_``ARGUMENT_1, NAME``_``ARGUMENT_2, NAME``_``ARGUMENT_3), \
+             NAME``_``ARGUMENT_1 = ARGUMENT_1; NAME``_``ARGUMENT_2 = ARGUMENT_2; \
+             NAME``_``ARGUMENT_3 = ARGUMENT_3;)
 
-  initial begin : check_counters_server
-    forever begin
-      wait (check_counters_request != 0);
-      check_counters_body(check_counters_frame, check_counters_allow_previous);
-      check_counters_request = 0;
-    end
-  end
+  `OPERATION_0(ring_noise)
+  `OPERATION_1(load_shadow, int, frame)
+  `OPERATION_2(check_counters, int, frame, bit, allow_previous)
+  `OPERATION_3(ring_reset_pulse, real, offset_ns, bit, core_too, int, release_order)
+  `OPERATION_2(await_ack, int, frame, bit, allow_previous)
+  `OPERATION_1(commit_frame, int, frame)
+  `OPERATION_1(commit_normal, int, frame)
+  `OPERATION_1(commit_late, int, frame)
+  `OPERATION_0(settle_control)
+  `OPERATION_0(check_pending_refusals)
+  `OPERATION_0(check_counter_copy)
+  `OPERATION_1(ring_open, real, offset_ns)
+  `OPERATION_1(core_reset_after_commit, real, delay_ns)
+  `OPERATION_1(core_reset_midstream, int, limit)
+  `OPERATION_2(both_reset_after_commit, int, steps, int, release_order)
 
-  task automatic check_counters(input int frame, input bit allow_previous);
-    check_counters_frame = frame;
-    check_counters_allow_previous = allow_previous;
-    check_counters_request = 1;
-    wait (check_counters_request == 0);
-  endtask
-
-  int ring_reset_pulse_request = 0;
-  real ring_reset_pulse_offset_ns;
-  bit ring_reset_pulse_core_too;
-  int ring_reset_pulse_release_order;
-
-  initial begin : ring_reset_pulse_server
-    forever begin
-      wait (ring_reset_pulse_request != 0);
-      ring_reset_pulse_body(ring_reset_pulse_offset_ns, ring_reset_pulse_core_too, ring_reset_pulse_release_order);
-      ring_reset_pulse_request = 0;
-    end
-  end
-
-  task automatic ring_reset_pulse(input real offset_ns, input bit core_too, input int release_order);
-    ring_reset_pulse_offset_ns = offset_ns;
-    ring_reset_pulse_core_too = core_too;
-    ring_reset_pulse_release_order = release_order;
-    ring_reset_pulse_request = 1;
-    wait (ring_reset_pulse_request == 0);
-  endtask
-
-  int await_ack_request = 0;
-  int await_ack_frame;
-  bit await_ack_allow_previous;
-
-  initial begin : await_ack_server
-    forever begin
-      wait (await_ack_request != 0);
-      await_ack_body(await_ack_frame, await_ack_allow_previous);
-      await_ack_request = 0;
-    end
-  end
-
-  task automatic await_ack(input int frame, input bit allow_previous);
-    await_ack_frame = frame;
-    await_ack_allow_previous = allow_previous;
-    await_ack_request = 1;
-    wait (await_ack_request == 0);
-  endtask
-
-  int commit_frame_request = 0;
-  int commit_frame_frame;
-
-  initial begin : commit_frame_server
-    forever begin
-      wait (commit_frame_request != 0);
-      commit_frame_body(commit_frame_frame);
-      commit_frame_request = 0;
-    end
-  end
-
-  task automatic commit_frame(input int frame);
-    commit_frame_frame = frame;
-    commit_frame_request = 1;
-    wait (commit_frame_request == 0);
-  endtask
-
-  int commit_normal_request = 0;
-  int commit_normal_frame;
-
-  initial begin : commit_normal_server
-    forever begin
-      wait (commit_normal_request != 0);
-      commit_normal_body(commit_normal_frame);
-      commit_normal_request = 0;
-    end
-  end
-
-  task automatic commit_normal(input int frame);
-    commit_normal_frame = frame;
-    commit_normal_request = 1;
-    wait (commit_normal_request == 0);
-  endtask
-
-  int commit_late_request = 0;
-  int commit_late_frame;
-
-  initial begin : commit_late_server
-    forever begin
-      wait (commit_late_request != 0);
-      commit_late_body(commit_late_frame);
-      commit_late_request = 0;
-    end
-  end
-
-  task automatic commit_late(input int frame);
-    commit_late_frame = frame;
-    commit_late_request = 1;
-    wait (commit_late_request == 0);
-  endtask
-
-  int settle_control_request = 0;
-
-  initial begin : settle_control_server
-    forever begin
-      wait (settle_control_request != 0);
-      settle_control_body();
-      settle_control_request = 0;
-    end
-  end
-
-  task automatic settle_control();
-    settle_control_request = 1;
-    wait (settle_control_request == 0);
-  endtask
-
-  int check_pending_refusals_request = 0;
-
-  initial begin : check_pending_refusals_server
-    forever begin
-      wait (check_pending_refusals_request != 0);
-      check_pending_refusals_body();
-      check_pending_refusals_request = 0;
-    end
-  end
-
-  task automatic check_pending_refusals();
-    check_pending_refusals_request = 1;
-    wait (check_pending_refusals_request == 0);
-  endtask
-
-  int check_counter_copy_request = 0;
-
-  initial begin : check_counter_copy_server
-    forever begin
-      wait (check_counter_copy_request != 0);
-      check_counter_copy_body();
-      check_counter_copy_request = 0;
-    end
-  end
-
-  task automatic check_counter_copy();
-    check_counter_copy_request = 1;
-    wait (check_counter_copy_request == 0);
-  endtask
-
-  int ring_open_request = 0;
-  real ring_open_offset_ns;
-
-  initial begin : ring_open_server
-    forever begin
-      wait (ring_open_request != 0);
-      ring_open_body(ring_open_offset_ns);
-      ring_open_request = 0;
-    end
-  end
-
-  task automatic ring_open(input real offset_ns);
-    ring_open_offset_ns = offset_ns;
-    ring_open_request = 1;
-    wait (ring_open_request == 0);
-  endtask
-
-  int core_reset_after_commit_request = 0;
-  real core_reset_after_commit_delay_ns;
-
-  initial begin : core_reset_after_commit_server
-    forever begin
-      wait (core_reset_after_commit_request != 0);
-      core_reset_after_commit_body(core_reset_after_commit_delay_ns);
-      core_reset_after_commit_request = 0;
-    end
-  end
-
-  task automatic core_reset_after_commit(input real delay_ns);
-    core_reset_after_commit_delay_ns = delay_ns;
-    core_reset_after_commit_request = 1;
-    wait (core_reset_after_commit_request == 0);
-  endtask
-
-  int core_reset_midstream_request = 0;
-  int core_reset_midstream_limit;
-
-  initial begin : core_reset_midstream_server
-    forever begin
-      wait (core_reset_midstream_request != 0);
-      core_reset_midstream_body(core_reset_midstream_limit);
-      core_reset_midstream_request = 0;
-    end
-  end
-
-  task automatic core_reset_midstream(input int limit);
-    core_reset_midstream_limit = limit;
-    core_reset_midstream_request = 1;
-    wait (core_reset_midstream_request == 0);
-  endtask
-
-  int both_reset_after_commit_request = 0;
-  int both_reset_after_commit_steps;
-  int both_reset_after_commit_release_order;
-
-  initial begin : both_reset_after_commit_server
-    forever begin
-      wait (both_reset_after_commit_request != 0);
-      both_reset_after_commit_body(both_reset_after_commit_steps, both_reset_after_commit_release_order);
-      both_reset_after_commit_request = 0;
-    end
-  end
-
-  task automatic both_reset_after_commit(input int steps, input int release_order);
-    both_reset_after_commit_steps = steps;
-    both_reset_after_commit_release_order = release_order;
-    both_reset_after_commit_request = 1;
-    wait (both_reset_after_commit_request == 0);
-  endtask
+`undef OPERATION_3
+`undef OPERATION_2
+`undef OPERATION_1
+`undef OPERATION_0
+`undef OPERATION
 
   // TESTS
   task automatic run_normal();
@@ -1430,10 +1243,7 @@ module hollyhock_kf_tb;
     logic [15:0] value;
     string outcome;
     int resets;
-    if (shadow_frame != 0)
-      load_shadow(0);
-    while (core_high_edges < 300)
-      idle_or_noise();
+    prepare_frame_zero();
     restart_bookkeeping(1);
     resets = core_resets + 1;
     fork
@@ -1489,10 +1299,7 @@ module hollyhock_kf_tb;
   // Whole case after a restart
   task automatic run_deferred(input bit commit_first);
     if (commit_first) begin
-      if (shadow_frame != 0)
-        load_shadow(0);
-      while (core_high_edges < 300)
-        idle_or_noise();
+      prepare_frame_zero();
       commit_frame(0);
       await_ack(0, 1'b0);
     end
@@ -1514,23 +1321,12 @@ module hollyhock_kf_tb;
       if (frames_commit_driven == 1 && iteration < 7)
         core_reset_midstream(frame_first[1] + 1500);
     end
-    if (frames_commit_driven == 1) begin
-      for (int frame = 1; frame < frame_count; frame++) begin
-        commit_deferred(frame);
-        await_ack(frame, 1'b0);
-      end
-      finish_case();
-    end else begin
-      run_deferred(1'b1);
-    end
+    run_deferred(frames_commit_driven != 1);
   endtask
 
   // Both resets at a swept delay after frame 0's commit
   task automatic both_reset_after_commit_body(input int steps, input int release_order);
-    if (shadow_frame != 0)
-      load_shadow(0);
-    while (core_high_edges < 300)
-      idle_or_noise();
+    prepare_frame_zero();
     extra_wait[0] = 1;
     commit_frame(0);
     ring_idle(steps);
@@ -1559,10 +1355,7 @@ module hollyhock_kf_tb;
       both_reset_after_commit(iteration, iteration % 3);
 
     // Mid-traffic in frame 1
-    if (shadow_frame != 0)
-      load_shadow(0);
-    while (core_high_edges < 300)
-      idle_or_noise();
+    prepare_frame_zero();
     commit_frame(0);
     await_ack(0, 1'b0);
     commit_deferred(1);
@@ -1607,12 +1400,7 @@ module hollyhock_kf_tb;
     await_ack(1, 1'b0);
 
     for (int frame = 2; frame < frame_count; frame++) begin
-      if (shadow_frame != frame)
-        load_shadow(frame);
-      frame_permit = frame + 1;
-      while (post_index < frame_first[frame])
-        idle_or_noise();
-      wait_core_cycles(300);
+      hold_commit(frame);
       extra_wait[frame] = 1;
       taken = 1'b0;
       step_delay = frame == 2 ? -1 : 2 * (frame - 3) + seed % 2;

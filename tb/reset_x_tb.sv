@@ -117,6 +117,15 @@ module reset_x_tb;
     end
   endtask
 
+  task automatic record_data(input int check, input logic unknown);
+    data_samples[check]++;
+    if (unknown) begin
+      data_unknown[check]++;
+    end else if (data_first_known[check] < 0.0) begin
+      data_first_known[check] = $realtime;
+    end
+  endtask
+
   // CORE SIDE MONITOR
   // Outputs are sampled at each rising edge, before the edge updates them.
   int core_low_edges = 0;
@@ -139,12 +148,7 @@ module reset_x_tb;
       record(3, $isunknown(post_tlast));
       record(4, $isunknown(post_tuser));
       record(5, $isunknown(scan_out));
-      data_samples[0]++;
-      if ($isunknown(post_tdata)) begin
-        data_unknown[0]++;
-      end else if (data_first_known[0] < 0.0) begin
-        data_first_known[0] = $realtime;
-      end
+      record_data(0, $isunknown(post_tdata));
     end
 
     if (core_low_edges >= CORE_CLOSED_EDGE) begin
@@ -168,12 +172,7 @@ module reset_x_tb;
 
     if (ring_released) begin
       record(6, $isunknown(ring_out_valid));
-      data_samples[1]++;
-      if ($isunknown(ring_out_data)) begin
-        data_unknown[1]++;
-      end else if (data_first_known[1] < 0.0) begin
-        data_first_known[1] = $realtime;
-      end
+      record_data(1, $isunknown(ring_out_data));
     end
 
     if (ring_low_edges >= RING_CLOSED_EDGE) begin
