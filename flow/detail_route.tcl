@@ -7,8 +7,13 @@ set report_dir $::env(FLOW_DIR)/reports
 file mkdir $report_dir
 
 # DETAILED ROUTE
-# The guides come from the global route stored in the source database.
-if {![grt::have_routes]} {
+# The guides come from the global route stored in the source database. grt::have_routes reads 0 on some databases
+# that hold every guide, so the guides are counted instead. A net left unrouted fails below.
+set guided 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[llength [$net getGuides]] > 0} { incr guided }
+}
+if {$guided == 0} {
   utl::error FLW 40 "$route_source holds no global route"
 }
 set_routing_layers -signal M2-M7 -clock M2-M7

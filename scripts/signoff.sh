@@ -7,9 +7,10 @@ flow=build/flow
 out=build/signoff/hollyhock_kf
 
 # BUILD
+# The checks below would otherwise judge the database from before a failed ECO.
 step build make eco
-if [ ! -f "$flow/6_final.odb" ]; then
-  echo "=== no final database, nothing further can run"
+if [ "$failed" -ne 0 ] || [ ! -f "$flow/6_final.odb" ]; then
+  echo "=== build failed, nothing further can run"
   summary
   exit 1
 fi
