@@ -40,6 +40,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Every edit falls inside the incremental session, so that global routing gives each new net its guides. A
+# scan-in buffer inserted ahead of it left its port net without guides, and detailed routing then skipped it.
+global_route -start_incremental
+
 # SCAN-IN BUFFERS
 # The chains are stitched after the ports are buffered, so a scan-in port can meet its first flop directly. Each
 # such port gets a buffer of its own at the pin.
@@ -55,8 +59,6 @@ foreach bterm [$block getBTerms] {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -location [list $x $y] \
     -buffer_name scan_in_buffer_[regsub -all {\D} [$bterm getName] {}]
 }
-
-global_route -start_incremental
 
 # SHIFT HOLD BUFFERS
 # The shift session before this one lists the endpoints whose hold slack in shift is under 5 ps. Each gets
@@ -127,5 +129,15 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_connect
+
+# Detailed routing skips a net without guides and only reports it unrouted at its end, so such nets fail here.
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[llength [$net getGuides]] == 0} { lappend unguided [$net getName] }
+}
+if {[llength $unguided] > 0} {
+  utl::error FLW 91 "[llength $unguided] nets have no guides: [lrange $unguided 0 9]"
+}
 
 write_db $::env(FLOW_DIR)/eco_guides.odb
