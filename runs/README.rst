@@ -149,3 +149,14 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - 0 (router, before the ECO)
      - 13,556 (60%, global route)
      - closure.rst
+   * - layout-5 (run of record)
+     - b96221b, scripts of 6dbf2ae, clean make signoff
+     - GDS, ECO, views and sign-off
+     - yes
+     - +22.2 (sign-off)
+     - 0
+     - +4.1 (sign-off, both modes)
+     - 0
+     - 0 (router, and deck in 50 of 247 windows)
+     - 13,224 (59%)
+     - signoff.rst, closure.rst

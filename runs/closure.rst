@@ -76,9 +76,24 @@ The figures come from layout-3 with its grid removed and the new one put in, so 
 ECO routing
 -----------
 
-Layout-4's ECO stopped with ``[ERROR DRT-1231] Pin u_coeff/transform\[131\]$_DFF_P_/SE does not have access point`` in its incremental detailed route, at 8 threads and again in a trial at 4. A second detailed route in the same session ended with 1,495 markers. The ECO now routes the changed nets globally, removes every signal wire and writes the database, and the detailed route stage's script routes it from the guides in a fresh session. That trial had not finished when this record was written.
+Layout-4's ECO stopped with ``[ERROR DRT-1231] Pin u_coeff/transform\[131\]$_DFF_P_/SE does not have access point`` in its incremental detailed route, at 8 threads and again in a trial at 4. A second detailed route in the same session ended with 1,495 markers. The ECO now routes the changed nets globally, removes every signal wire and writes the database, and the detailed route stage's script routes it from the guides in a fresh session. On layout-4 that route ended with 0 markers, and hold after it was +4.4 ps at FF, against the ECO's 5 ps margin. In the run of record the ECO routed this way with 0 markers, after two fixes (runs/signoff.rst).
 
-Not run
--------
+Run of record
+-------------
 
-No whole sign-off run has been made on the current flow. The first full run from a clean checkout of d1f2d1d was started, but it cannot finish within this session.
+Layout-5 (``make signoff``, runs/signoff.rst) carries every fix above through to sign-off:
+
+=============================  ===============================  ===============================
+class                          signoff-C (layout-3)             signoff-D (layout-5)
+=============================  ===============================  ===============================
+hold, shift                    -63.2 ps at SS, 349 endpoints    met, +4.1 ps worst over both modes
+scan-enable slew               189 pins over 320 ps             electrical passes, 13 of 13
+clock pin slew, TT             101.6 ps on 9 pins               passes
+IR drop                        3.45% VDD, 3.44% VSS             1.40% VDD, 1.23% VSS
+trunk rule, DRC                replaced by the ECO              0 markers in the 50 windows drawn
+hold buffers after the tree    about 7,900                      2,636 functional, 1,021 shift
+ECO routing                    DRT-1231 (layout-4)              0 markers, every net routed
+rtl                            242 registers                    82 registers, open
+=============================  ===============================  ===============================
+
+The run found a new miss, clock skew from one gated subtree (runs/signoff.rst), which stays open with the rtl check.

@@ -63,3 +63,40 @@ rtl                   242 registers differ                       unchanged
 
 The DRC deck ran on 50 of the die's 247 windows, which the command draws at random (``--seed`` draws others), so the other windows are unchecked. 23,737 markers lie in 17 rules that stock blocks break too, and the command does not judge them.
 
+Signoff-D: layout-5, the run of record
+--------------------------------------
+
+Layout-5 is the first ``make signoff`` of the current flow, whose ``signoff run`` ran with the command's defaults, from a fresh clone into an empty build folder under ``/var/cache``, at 8 threads. It was started at 64b0ade. Its ECO stopped twice, and each time the fix was committed, pulled into the same checkout and ``make signoff`` started again, so that only the stages whose inputs had changed were redone:
+
+- ``[ERROR FLW-0040] eco_guides.odb holds no global route``. ``grt::have_routes`` read 0 on a database in which 74,445 nets had guides. The route script now counts the guides (74971e9). The same run had gone on to judge the database from before the ECO, so ``make signoff`` now stops after a failed build. The detailed route was redone, with the same result.
+- ``[WARNING ODB-0232] Net scan_in[10] is not routed``, after a detailed route with 0 markers. The scan-in port buffer was inserted before ``global_route -start_incremental``, so its net had no guides. The incremental session now starts before every edit, and the ECO fails at once on a net without guides (6dbf2ae).
+
+The flow figures at each stage, SS unless named:
+
+========================================  ===========================================
+stage                                     result
+========================================  ===========================================
+placement                                 WNS -108.3 ps, scan-enable tree worst slew 131 ps
+tree                                      setup +9.9 ps, hold +9.9 ps func, +9.7 ps shift; 2,636 and 1,021 hold buffers
+scan restitch                             leaf changes along the chains 7,412 before, 1,596 after
+global route                              0 overflow, setup -5.6 ps, hold -12.2 ps (FF)
+detailed route                            0 markers
+final, extracted, before the ECO          setup +20.8 ps, hold -12.2 ps func, -21.8 ps shift (scan-in pins)
+ECO                                       151 shift hold buffers, 8 hold buffers, 1 repair buffer, 165 cells changed; routed from the guides with 0 markers
+final, extracted, after the ECO           setup +24.0 ps, hold +4.1 ps (FF) in both modes
+========================================  ===========================================
+
+Signoff-D ended in ``SIGNOFF FAIL hollyhock_kf (not signed off): 26 passed; failed: clocks; open: rtl, rebuilt``. Every class that signoff-C missed now passes: slack in both modes (36 of 36 items), electrical (13 of 13, slew included), ir, drc, and clocks apart from one item. The failing item::
+
+    fail port_skew/func/SS/core_clk: 0.054576 ns (at most 0.04445), g_bank[1].u_bank/last_data[56]$_DFF_P_/CLK at 0.3031, mean 0.2485; 1 of 422 port registers over
+
+``make clock_report`` failed on the same cause::
+
+    core_clk SS: insertion min 225.2 mean 270.2 max 336.0 ps, skew 110.9 ps over 10723 sinks, limits 350 and 80 ps: FAIL
+    core_clk FF: insertion min 132.1 mean 153.1 max 188.6 ps, skew 56.4 ps over 10723 sinks, limits 350 and 80 ps: PASS
+
+We read the arrival of every sink at SS. Most of the tree lies between 240 and 300 ps (10,564 sinks), and 88 sinks arrive between 225 and 240 ps. All 71 sinks after 320 ps hang on the eight leaves ``clkbuf_3_*__f_g_bank[1].u_bank/last_clk``, the third level of BUFx16f below one clock gate, whose outputs arrive at 326 to 329 ps. At the tree stage this subtree was the latest branch too (326 ps on estimated wires), and balancing lifted the rest toward it. Extracted, the rest of the tree came out about 30 ps earlier than estimated (mean 301 to 270 ps), while this subtree did not. At the early end, three reset-tree flops on single-sink leaves arrive at 225 ps. Rebuilding that subtree with fewer levels and balancing against extracted clock wires is the next fix. It needs a new routed run, which did not fit in this session.
+
+The rtl check reads 82 of 11,563 registers differing, as on layout-4 (runs/closure.rst). The rebuilt check failed because ``views/`` held layout-3's views; this run's views are now committed.
+
+Other figures of signoff-D: 66,983 synthesized cells, 10,874 um2 of cells, 358,782 um of wire, 90.6 mW on the workload, bench 1000 cells per kcycle with latency 15 and spread 0, make check 27 of 27, make fanout 21 sinks at most, SLVT 16.2%, scan_sim 13 of 13, reset_sim 13 of 13, integration check 20 of 20.
