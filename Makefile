@@ -32,12 +32,12 @@ SYNTH_INPUTS     = $(RTL_FILES) flow/config.mk constraints/func.sdc
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl $(SYNTH_DIR)/1_2_yosys.v
 PDN_INPUTS       = flow/pdn.tcl $(FLOW_DIR)/floorplan.odb
 CTS_INPUTS       = flow/cts.tcl flow/cts_shift.tcl flow/scan_restitch.tcl flow/clock_report.tcl flow/channel_fill.tcl flow/libraries.tcl \
-                   constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/place.odb
-GRT_INPUTS       = flow/global_route.tcl flow/libraries.tcl constraints/func.sdc $(FLOW_DIR)/cts.odb
+                   flow/stage.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/place.odb
+GRT_INPUTS       = flow/global_route.tcl flow/libraries.tcl flow/stage.tcl constraints/func.sdc $(FLOW_DIR)/cts.odb
 DRT_INPUTS       = flow/detail_route.tcl $(FLOW_DIR)/grt.odb
-FINAL_INPUTS     = flow/final.tcl flow/final_timing.tcl flow/libraries.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/route.odb
-ECO_INPUTS       = flow/eco_shift_list.tcl flow/eco.tcl flow/detail_route.tcl flow/final.tcl flow/final_timing.tcl flow/libraries.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/final.hash
-PLACE_INPUTS     = flow/place.tcl flow/clone_registers.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/channel_fill.tcl flow/pins.tcl flow/libraries.tcl constraints/func.sdc $(FLOW_DIR)/pdn.odb
+FINAL_INPUTS     = flow/final.tcl flow/final_timing.tcl flow/libraries.tcl flow/stage.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/route.odb
+ECO_INPUTS       = flow/eco_shift_list.tcl flow/eco.tcl flow/detail_route.tcl flow/final.tcl flow/final_timing.tcl flow/libraries.tcl flow/stage.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/final.hash
+PLACE_INPUTS     = flow/place.tcl flow/clone_registers.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/channel_fill.tcl flow/pins.tcl flow/libraries.tcl flow/stage.tcl constraints/func.sdc $(FLOW_DIR)/pdn.odb
 
 # A stage runs again only when the hash of its inputs, settings included, differs from the one it last finished with.
 # $(1) stage, $(2) input files, $(3) settings, $(4) output, $(5) command

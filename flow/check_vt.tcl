@@ -1,15 +1,9 @@
+source [file dirname [info script]]/stage.tcl
 read_db $::env(VT_DB)
 set limit 35.0
 
 # Standard cells by threshold flavour, with fill, taps and decaps aside
-set cells 0
-set slvt 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} continue
-  incr cells
-  if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
-}
+lassign [slvt_count] cells slvt
 if {$cells == 0} {
   puts "FAIL SLVT share: no standard cells in $::env(VT_DB)"
   exit 1

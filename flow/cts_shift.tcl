@@ -1,14 +1,5 @@
-set_thread_count $::env(NUM_CORES)
-read_db $::env(FLOW_DIR)/cts_func.odb
-source [file dirname [info script]]/libraries.tcl
-set ::clock_tree_built 1
-read_sdc [file dirname [info script]]/../constraints/shift.sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_wire_rc -clock -layer M5
-set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal M2-M7 -clock M2-M7
-set report_dir $::env(FLOW_DIR)/reports
-file mkdir $report_dir
+source [file dirname [info script]]/stage.tcl
+open_stage cts_func.odb shift -propagated 1 -clock_wire M5
 
 # SHIFT MODE
 # With test_mode held high, OpenSTA passes no clock edge through a clock gate and leaves the gated registers

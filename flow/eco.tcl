@@ -1,13 +1,5 @@
-set_thread_count $::env(NUM_CORES)
-read_db $::env(FLOW_DIR)/6_final.odb
-source [file dirname [info script]]/libraries.tcl
-set ::clock_tree_built 1
-read_sdc [file dirname [info script]]/../constraints/func.sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal M2-M7 -clock M2-M7
-set report_dir $::env(FLOW_DIR)/reports
-file mkdir $report_dir
+source [file dirname [info script]]/stage.tcl
+open_stage 6_final.odb func -propagated 1
 set block [ord::get_db_block]
 
 # PARASITICS

@@ -1,3 +1,4 @@
+source [file dirname [info script]]/stage.tcl
 set_thread_count $::env(NUM_CORES)
 read_db $::env(FLOW_DIR)/[expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "route.odb"}]
 set report_dir $::env(FLOW_DIR)/reports
@@ -15,35 +16,13 @@ filler_placement $fillers
 check_placement -verbose
 
 # SUPPLY CONNECTIONS
-global_connect
-set unconnected 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr unconnected
-    }
-  }
-}
-if {$unconnected > 0} {
-  utl::error FLW 50 "$unconnected supply pins are unconnected"
-}
+connect_supplies 50
 
 # DATABASE, DEF AND NETLIST
 # Written before extraction, which drops the router's patches.
 write_db $::env(FLOW_DIR)/6_final.odb
 write_def $::env(FLOW_DIR)/6_final.def
-# Fillers and taps have no signal pins and stay out of the netlist
-set physical_only {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    set signal_pins 0
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} { incr signal_pins }
-    }
-    if {$signal_pins == 0} { lappend physical_only [$master getName] }
-  }
-}
-write_verilog -remove_cells $physical_only $::env(FLOW_DIR)/6_final.v
+write_verilog -remove_cells [physical_only_masters] $::env(FLOW_DIR)/6_final.v
 
 # EXTRACTION
 # The kit has one set of extraction rules, so one SPEF serves both corners.

@@ -1,18 +1,10 @@
-set_thread_count $::env(NUM_CORES)
-read_db $::env(FLOW_DIR)/cts.odb
-source [file dirname [info script]]/libraries.tcl
-set ::clock_tree_built 1
-read_sdc [file dirname [info script]]/../constraints/func.sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-set report_dir $::env(FLOW_DIR)/reports
-file mkdir $report_dir
+source [file dirname [info script]]/stage.tcl
 
 # ROUTING LAYERS
 # Signals use M2 to M7. M1 carries only cell pins, and M8 and M9 only the supply mesh. The clock layer range binds
 # every clock net, so the clock trees below the taps are marked as signals while the block is routed, and only the
 # trunks and their branches are held to M6 and M7.
-set_routing_layers -signal M2-M7 -clock M6-M7
+open_stage cts.odb func -propagated 1 -clock_layers M6-M7
 proc route_block {args} {
   set lowered {}
   foreach net [[ord::get_db_block] getNets] {
@@ -62,16 +54,6 @@ if {$setup_slack < 0.0} {
 
 # REPORTS
 check_placement -verbose
-report_design_area
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_checks -path_delay max -scenes slow -format end
-report_checks -path_delay min -scenes slow -format end
-report_checks -path_delay min -scenes fast -format end
-report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -format full_clock_expanded \
-  > $report_dir/grt_setup_paths.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -format full_clock_expanded \
-  > $report_dir/grt_hold_fast_paths.rpt
+report_stage_timing grt fast
 
 write_db $::env(FLOW_DIR)/grt.odb

@@ -1,12 +1,5 @@
-set_thread_count $::env(NUM_CORES)
-read_db $::env(FLOW_DIR)/pdn.odb
-source [file dirname [info script]]/libraries.tcl
-read_sdc [file dirname [info script]]/../constraints/func.sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal M2-M7 -clock M2-M7
-set report_dir $::env(FLOW_DIR)/reports
-file mkdir $report_dir
+source [file dirname [info script]]/stage.tcl
+open_stage pdn.odb func
 
 # NETLIST CLEAN-UP
 # One tie cell per module drives every constant pin of it, so each pin gets its own tie cell next to it.
@@ -62,14 +55,7 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -f
   -format full_clock_expanded > $report_dir/place_setup_paths.rpt
 
 # Cell count and SLVT share, taps aside
-set cells 0
-set slvt 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} continue
-  incr cells
-  if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
-}
+lassign [slvt_count] cells slvt
 utl::report [format "Standard cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
 
 # CHANNEL FILL
@@ -77,17 +63,6 @@ source [file dirname [info script]]/channel_fill.tcl
 
 # SUPPLY CONNECTIONS
 # Repair buffers, split ties, scan buffers and lockup latches came after the grid's global_connect.
-global_connect
-set unconnected 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr unconnected
-    }
-  }
-}
-if {$unconnected > 0} {
-  utl::error FLW 30 "$unconnected supply pins are unconnected"
-}
+connect_supplies 30
 
 write_db $::env(FLOW_DIR)/place.odb

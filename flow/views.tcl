@@ -1,3 +1,4 @@
+source [file dirname [info script]]/stage.tcl
 set_thread_count $::env(NUM_CORES)
 set view_dir $::env(VIEW_DIR)
 set view_kind $::env(VIEW_KIND)
@@ -81,17 +82,7 @@ if {$view_kind eq "layout"} {
       utl::error FLW 43 "net and instance [$net getName] share a name"
     }
   }
-  set physical_only {}
-  foreach library [[ord::get_db] getLibs] {
-    foreach master [$library getMasters] {
-      set signal_pins 0
-      foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ni {POWER GROUND}} { incr signal_pins }
-      }
-      if {$signal_pins == 0} { lappend physical_only [$master getName] }
-    }
-  }
-  write_verilog -remove_cells $physical_only $view_dir/$design.v
+  write_verilog -remove_cells [physical_only_masters] $view_dir/$design.v
   write_verilog -include_pwr_gnd $view_dir/${design}_physical.v
 
   # PARASITICS
