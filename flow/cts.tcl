@@ -1,12 +1,5 @@
-set_thread_count $::env(NUM_CORES)
-read_db $::env(FLOW_DIR)/place.odb
-source [file dirname [info script]]/libraries.tcl
-read_sdc [file dirname [info script]]/../constraints/func.sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal M2-M7 -clock M2-M7
-set report_dir $::env(FLOW_DIR)/reports
-file mkdir $report_dir
+source [file dirname [info script]]/stage.tcl
+open_stage place.odb func
 set block [ord::get_db_block]
 
 # CLOCK WIRE MODEL
@@ -192,6 +185,82 @@ proc build_trunk {port quadrants tap_pitch} {
     [microns $centre_x] [microns $centre_y]]
 }
 
+# CLOCK GATES BY CHANNEL
+# A gate whose registers lie on both sides of an SRAM was moved by the tree builder to their centroid, which fell
+# on the macro, and legalized to one side. Its whole tree then crossed the macro, and the routed detour made it
+# 30 ps later than estimated. Such a gate gets a copy for each channel between the SRAMs that holds its registers,
+# each placed among its own registers. Registers above the SRAM band stay with the original gate.
+set band_top 0
+set sram_centres {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend sram_centres [expr {([$box xMin] + [$box xMax]) / 2}]
+  set band_top [expr {max($band_top, [$box yMax])}]
+}
+
+proc channel_of {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {$y > $::band_top} { return -1 }
+  set channel 0
+  foreach centre $::sram_centres {
+    if {$centre < $x} { incr channel }
+  }
+  return $channel
+}
+
+set gate_copies 0
+set gates_moved 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  set groups {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    dict lappend groups [channel_of $iterm] $iterm
+  }
+  set channels [lsort -integer [lsearch -all -inline -not [dict keys $groups] -1]]
+  if {[llength $channels] == 0} continue
+  set own [channel_of [$gate findITerm GCLK]]
+  if {[llength $channels] == 1 && ($own == -1 || $own == [lindex $channels 0])} continue
+
+  # The largest channel keeps the original gate and the registers above the band
+  set keep [lindex $channels 0]
+  foreach channel $channels {
+    if {[llength [dict get $groups $channel]] > [llength [dict get $groups $keep]]} { set keep $channel }
+  }
+  foreach channel $channels {
+    set members [dict get $groups $channel]
+    if {$channel == $keep} {
+      if {[dict exists $groups -1]} { lappend members {*}[dict get $groups -1] }
+      set target $gate
+    } else {
+      set target [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_channel$channel"]
+      foreach pin {CLK ENA SE} {
+        [$target findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block "[$gated getName]_channel$channel"]
+      $copy_net setSigType [$gated getSigType]
+      [$target findITerm GCLK] connect $copy_net
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      incr gate_copies
+    }
+    lassign [centre_of [lmap iterm $members {
+      lassign [$iterm getAvgXY] found x y
+      list $iterm 1 $x $y
+    }]] gate_x gate_y
+    $target setLocation [expr {int($gate_x)}] [expr {int($gate_y)}]
+    $target setPlacementStatus PLACED
+    incr gates_moved
+  }
+}
+utl::report "Clock gates placed by channel: $gates_moved, of them $gate_copies copies"
+global_connect
+detailed_placement
+
 build_trunk core_clk 4 30.0
 build_trunk ring_clk 1 1000.0
 global_connect
@@ -248,7 +317,7 @@ proc arrival {iterm property} {
 }
 
 set late_goal 330.0
-set skew_goal 60.0
+set skew_goal 50.0
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
 # A branch is delayed only if its own latest sink stays ahead of the clock's latest one.
@@ -449,18 +518,6 @@ check_placement -verbose
 
 # TIMING WITH THE TREE
 estimate_parasitics -placement
-report_design_area
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_checks -path_delay max -scenes slow -format end
-report_checks -path_delay min -scenes slow -format end
-report_checks -path_delay min -scenes fast -format end
-report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -format full_clock_expanded \
-  > $report_dir/cts_setup_paths.rpt
-report_checks -path_delay min -scenes slow -group_path_count 5 -sort_by_slack -format full_clock_expanded \
-  > $report_dir/cts_hold_slow_paths.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -format full_clock_expanded \
-  > $report_dir/cts_hold_fast_paths.rpt
+report_stage_timing cts {slow fast}
 
 write_db $::env(FLOW_DIR)/cts_func.odb
