@@ -28,7 +28,7 @@ OPENROAD_RUN = FLOW_DIR=$(FLOW_PATH) SYNTH_DIR=$(SYNTH_DIR) NUM_CORES=$(NUM_CORE
   openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 # STAGE INPUTS
-SYNTH_INPUTS     = $(RTL_FILES) flow/config.mk constraints/func.sdc
+SYNTH_INPUTS     = $(RTL_FILES) flow/config.mk flow/synth.tcl constraints/func.sdc
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl $(SYNTH_DIR)/1_2_yosys.v
 PDN_INPUTS       = flow/pdn.tcl $(FLOW_DIR)/floorplan.odb
 CTS_INPUTS       = flow/cts.tcl flow/cts_shift.tcl flow/scan_restitch.tcl flow/clock_report.tcl flow/channel_fill.tcl flow/libraries.tcl \

@@ -15,6 +15,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 # Yosys's own Verilog reader lacks parts of SystemVerilog that the RTL uses (longint, size casts).
 export SYNTH_HDL_FRONTEND = slang
 
+# Our own script keeps every RTL register as a flip-flop of its own, so the rtl check can pair them.
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
+
 # Map at the slow corner. LVT comes first, so flops and clock buffers are LVT.
 export CORNER       = WC
 export ASAP7_USE_VT = LVT RVT SLVT
