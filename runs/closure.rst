@@ -78,6 +78,28 @@ ECO routing
 
 Layout-4's ECO stopped with ``[ERROR DRT-1231] Pin u_coeff/transform\[131\]$_DFF_P_/SE does not have access point`` in its incremental detailed route, at 8 threads and again in a trial at 4. A second detailed route in the same session ended with 1,495 markers. The ECO now routes the changed nets globally, removes every signal wire and writes the database, and the detailed route stage's script routes it from the guides in a fresh session. On layout-4 that route ended with 0 markers, and hold after it was +4.4 ps at FF, against the ECO's 5 ps margin. In the run of record the ECO routed this way with 0 markers, after two fixes (runs/signoff.rst).
 
+Clock skew
+----------
+
+Layout-5 missed the 80 ps skew budget at SS (core_clk 225.2 to 336.0 ps over every sink, make clock_report) and sign-off's port skew on one register (``g_bank[1].u_bank/last_data[56]``, 54.6 ps from the mean against 44.45 ps). Both came from the 71 registers behind ``g_bank[1].u_bank/last_clk``, which arrived at 320 to 336 ps while the body of the tree arrived at 240 to 300 ps.
+
+We timed every clock pin of layout-5 three ways: on the tree stage's placement estimate, on its global-route parasitics, and on the final SPEF. Every leaf but eight read 31 ps earlier extracted than estimated (standard deviation 4.4 ps), and the final figure followed global route at a steady 21 ps less (2.5 ps). The eight leaves of that one gate read 30 ps later at global route than estimated, and 5 ps later extracted. Its registers lie on both sides of SRAM 0 (25 left of it, 42 in the channel to its right). The gate was placed at 44.1 um in the channel, but the tree stage moved it to the centroid of its registers, which fell on the macro, and legalization put it at 28.7 um, on the far side. The gate's output and two leaf nets then crossed the macro, and their routes went round it.
+
+A clock gate whose registers lie in more than one channel between the SRAMs now gets a copy for each further channel, with the registers of that channel, and each gate is placed among its own registers before the trunk is built. Twelve of 117 gates are split this way, into 16 copies. The balancing goal also went from 60 to 50 ps, which delays more early branches (93 delay buffers against 54).
+
+==========================================  ====================  ====================
+layout-5's placement, SS, global route       before                after
+==========================================  ====================  ====================
+core_clk arrivals, every sink                244.2 to 362.5 ps     259.5 to 317.1 ps
+core_clk skew                                118.3 ps              57.6 ps
+ring_clk arrivals                            290.9 to 325.3 ps     291.3 to 323.3 ps
+setup after repair                           -5.6 ps               +3.5 ps
+hold after repair                            -12.2 ps              +0.3 ps
+overflow                                     0                     0
+==========================================  ====================  ====================
+
+The after column is a trial of the tree and global-route stages on layout-5's placement at 6 threads. The run of record that carries it through routing is layout-6.
+
 Run of record
 -------------
 
