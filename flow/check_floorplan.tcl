@@ -271,13 +271,18 @@ if {[dict exists $misplaced other]} {
 }
 
 # ROUTING LAYERS
-# Every set_routing_layers in the flow keeps signals and clocks within M1 to M7.
+# Every set_routing_layers in the flow keeps signals and clocks within M1 to M7. The stage session takes its clock
+# range from open_stage's -clock_layers, so that option's default and every value passed to it are read too.
 set settings {}
+set clock_options {}
 foreach script [glob $flow_dir/*.tcl] {
   set file [open $script]
   foreach line [split [read $file] "\n"] {
     if {[regexp {^\s*set_routing_layers\s} $line]} {
       lappend settings [list [file tail $script] $line]
+    }
+    foreach {option bottom top} [regexp -all -inline {\-clock_layers\s+M(\d)-M(\d)} $line] {
+      lappend clock_options [list [file tail $script] $bottom $top]
     }
   }
   close $file
@@ -286,11 +291,21 @@ set layer_errors {}
 foreach setting $settings {
   lassign $setting script line
   foreach kind {signal clock} {
-    if {![regexp "\\-$kind\\s+M(\\d)-M(\\d)" $line -> bottom top]} {
+    if {$kind eq "clock" && [string match {*-clock \[dict get $options -clock_layers\]*} $line]} {
+      if {[llength $clock_options] == 0} {
+        lappend layer_errors "$script: no -clock_layers range in the flow"
+      }
+    } elseif {![regexp "\\-$kind\\s+M(\\d)-M(\\d)" $line -> bottom top]} {
       lappend layer_errors "$script: no -$kind range"
     } elseif {$bottom < 1 || $top > 7 || $bottom > $top} {
       lappend layer_errors "$script: $kind on M$bottom-M$top"
     }
+  }
+}
+foreach option $clock_options {
+  lassign $option script bottom top
+  if {$bottom < 1 || $top > 7 || $bottom > $top} {
+    lappend layer_errors "$script: -clock_layers M$bottom-M$top"
   }
 }
 check routing_layers [expr {[llength $settings] > 0 && [llength $layer_errors] == 0}] \

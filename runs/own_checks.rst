@@ -11,7 +11,7 @@ The sign-off command does not trace scan chains, simulate in four states, count 
      - seen failing on
    * - ``make check``
      - floorplan and scan targets
-     - a database with one SRAM moved, one pin on the wrong edge and one scan-in pin left open
+     - a database with one SRAM moved, one pin on the wrong edge and one scan-in pin left open; copies of the flow with the global-route clock range at M6-M8 and the stage session's default at M2-M9 (``routing_layers``)
    * - ``make fanout``
      - register fanout, 24 sinks
      - place-6, before register copies: 387 registers over 24, largest 513
