@@ -258,6 +258,15 @@ foreach gate [$block getInsts] {
   }
 }
 utl::report "Clock gates placed by channel: $gates_moved, of them $gate_copies copies"
+
+# ENABLE NETS
+# The copies share their enable and test nets, which now reach into several channels. On layout-6 the read
+# gate's enable net slewed at 735 ps with nine copies, so the nets are repaired here. repair_design passes over
+# nets held by case analysis, so the test inputs are freed while it runs.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_connect
 detailed_placement
 
