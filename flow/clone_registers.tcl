@@ -108,6 +108,18 @@ proc remove_empty_repeaters {net} {
   }
 }
 
+# A register whose D is tied holds that value from its first edge. A copy of it has the same next state as
+# every other tied register on its clock, so the equivalence check could pair it with the wrong one (layout-7:
+# 18 registers differing behind the copy of u_update.u_recip.seed_fraction_low[2]). Such registers are not copied.
+proc constant_input {inst} {
+  set data [$inst findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} { return 0 }
+  foreach iterm [[$data getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
 # REGISTER COPIES
 # Synchroniser stages are never copied, since each stage but the last must feed only the next one.
 set total_copies 0
@@ -117,6 +129,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     set master [$inst getMaster]
     if {![$master isSequential] || [string match ICG* [$master getName]]} continue
     if {[string match *u_sync* [$inst getName]]} continue
+    if {[constant_input $inst]} continue
     set output_pin [$inst findITerm QN]
     if {$output_pin eq "NULL" || [$output_pin getNet] eq "NULL"} continue
     set output_net [$output_pin getNet]
