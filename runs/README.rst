@@ -160,3 +160,25 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - 0 (router, and deck in 50 of 247 windows)
      - 13,224 (59%)
      - signoff.rst, closure.rst
+   * - layout-6
+     - b96221b, scripts of aaa6953 (clock gates by channel), make signoff at 6 threads
+     - GDS and ECO; stopped before the views to free memory for layout-7's sign-off
+     - yes
+     - -108.3 (place), +18.7 (final, extracted)
+     - 0
+     - -7.3 (final, extracted, before the ECO)
+     - 0
+     - 0 (router)
+     - 13,234 (59%, final)
+     - closure.rst
+   * - layout-7
+     - b96221b, scripts of b31c0b7 (synthesis keeps every register), make signoff at 8 threads
+     - GDS, ECO, views and sign-off
+     - yes
+     - +3.2 (place), +19.1 (sign-off)
+     - 0
+     - +3.5 (sign-off, shift FF)
+     - 0
+     - 0 (router, and deck in 50 of 247 windows)
+     - 13,548 (60%)
+     - signoff.rst, closure.rst

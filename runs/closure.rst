@@ -26,6 +26,36 @@ Whole buses take hundreds of registers that do have partners out of the pairing,
 
 To see whether the check mishandles such a merge, we took ``kf_reset_tree`` out on its own, with the flow's synthesis steps, scan swap and register copies, and ran ``signoff run --only rtl`` on it. Every correct netlist passed (``pass registers: 20 of 20``), with the leaves and ``level_three_port`` merged into one copied flop named as in layout-4, and a netlist with ``port_hold`` moved to ``level_two`` failed on ``u_core_reset.port_hold``. So the check handles a plain merge, and the full design's failure lies elsewhere. Points.txt on the full design says ``unmatched``, where the small design's broken netlist says ``differs``, and 25 netlist flops are named after RTL wires rather than registers (``u_update.restart_state[25]``, ``u_predict.u_recip.out_valid``), which Yosys's ``rename -wire`` gives them. The pairing of those flops is the next thing to fix, by keeping register names through synthesis. That changes the netlist, so it needs a full rebuild and was not started in this session.
 
+The third attempt changed synthesis. The 48 RTL-only registers came from four passes of the stock script. ``opt_merge`` folded ``level_three_port`` into ``level_three[0]``, because the keep attribute sat on the wires and not on the cells. ``opt_dff`` and ``wreduce`` removed registers whose input is constant (bits of ``seed_entry``, ``product_seed``, ``error_seed``, ``product_offset``, ``lower_sum`` and ``weighted_piece``). ``memory_dff`` moved the output register of the NOISE table ahead of the lookup, which renamed the ``restart_state`` flops. flow/synth.tcl now writes the passes of ``synth`` out, with keep on every flip-flop cell, ``-keepdc`` on ``opt`` and ``wreduce``, and ``memory -nomap -nordff``. Synthesis grew from 66,983 cells and 10,390 flops to 69,338 and 10,625 (cell area +2.6%).
+
+On layout-7 (this synthesis, routed) the registers item passes::
+
+    pass registers: 11682 of 11785 registers' next states proved equal to the RTL
+    fail random: 17 differences from the RTL in 64 random runs of 20000 cycles: u_predict.u_recip.correction_base[0] in cycle 6, ...
+    note: not a full proof: 103 of 36400 compare points rest on 20000 random cycles
+
+The stock netlist left no undecided point, so the random runs had never run. We ran ``signoff run --only rtl`` on other databases of the same synthesized netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - undecided points
+     - random runs
+   * - the synthesized netlist alone (read_verilog, link_design, write_db)
+     - 11
+     - 0 differences
+   * - layout-7's placement (scan, 961 register copies)
+     - 103
+     - 57 differences (``u_predict.u_recip.product_high[11]`` in cycle 5)
+   * - the netlist alone with 32 exact copies of ``error_seed``, ``error_delta`` and ``seed_fraction_low`` in ``u_predict.u_recip`` (same clock and D, half the sinks)
+     - 106
+     - 7 differences (``correction_base[15]`` in cycle 6)
+
+Reduced designs (``kf_recip`` at widths 27 and 13, ``kf_predict``), synthesized with the same script, pass with every point proved. A copy with the same clock and D as its original can differ from it only in a start state that the RTL cannot reach, so the differences come from the random runs' start states for copies, not from the netlist. The equiv check, which handles the same copies, proves the final netlist equal to the synthesized one. The random item stays open as a fault of the command (pending row ``rtl:random``).
+
+Naming every flop after its RTL register (``rename -wire -move-to-cell``) passed the 32-copy case but broke the pairing of the layout's own copies (5,133 of 11,178 registers differing after placement), so it was dropped.
+
 Shift hold
 ----------
 
@@ -98,7 +128,18 @@ hold after repair                            -12.2 ps              +0.3 ps
 overflow                                     0                     0
 ==========================================  ====================  ====================
 
-The after column is a trial of the tree and global-route stages on layout-5's placement at 6 threads. The run of record that carries it through routing is layout-6.
+The after column is a trial of the tree and global-route stages on layout-5's placement at 6 threads. Layout-7 carried it through routing: ``make clock_report`` read core_clk at 239.8 to 296.1 ps over every sink at SS (skew 56.3 ps) and 136.4 to 166.7 ps at FF, ring_clk 282.1 to 321.2 ps at SS, and sign-off's port skew passed.
+
+The copies share their gate's enable net, which then reaches across the SRAM band. On layouts 6 and 7 the read gate's enable slewed at 735 and 574 ps against 320 ps until the ECO buffered it (``u_read_select/u_read_gate/u_cell_channel8/ENA 320.00 735.42 -415.42 (VIOLATED)``). The tree stage now runs ``repair_design`` right after placing the copies. In a trial on layout-7's placement it added 7 buffers on 3 nets, and the read gate's enable pins slewed at 28 to 57 ps.
+
+Register copies of tied registers
+---------------------------------
+
+Synthesis now keeps registers whose D is constant (82 of them). On layout-7 one of them, ``u_update.u_recip.seed_fraction_low[2]``, had 26 sinks and was copied, and the equiv check failed::
+
+    fail registers: 18 of 11829 registers' next states differ from the synthesised netlist: u_update.u_recip.product_low[10], ...
+
+The copy has the same next state, a constant, as every other tied register on its clock, so it can't be told from them. The check on layout-7's floorplan could not read the netlist (``Cannot add cell '\scan_in_tie'``), and on its placement it failed as on the final database. Register copies now leave out tied registers. On a trial of the place stage with that change, equiv passed 6 of 6 in 38 s (547 s before), and ``make fanout`` failed on that one register, 26 sinks against 24. It stays open under ``fanout`` in signoff/pending.
 
 Run of record
 -------------

@@ -63,8 +63,8 @@ rtl                   242 registers differ                       unchanged
 
 The DRC deck ran on 50 of the die's 247 windows, which the command draws at random (``--seed`` draws others), so the other windows are unchecked. 23,737 markers lie in 17 rules that stock blocks break too, and the command does not judge them.
 
-Signoff-D: layout-5, the run of record
---------------------------------------
+Signoff-D: layout-5
+-------------------
 
 Layout-5 is the first ``make signoff`` of the current flow, whose ``signoff run`` ran with the command's defaults, from a fresh clone into an empty build folder under ``/var/cache``, at 8 threads. It was started at 64b0ade. Its ECO stopped twice, and each time the fix was committed, pulled into the same checkout and ``make signoff`` started again, so that only the stages whose inputs had changed were redone:
 
@@ -100,3 +100,20 @@ We read the arrival of every sink at SS. Most of the tree lies between 240 and 3
 The rtl check reads 82 of 11,563 registers differing, as on layout-4 (runs/closure.rst). The rebuilt check failed because ``views/`` held layout-3's views; this run's views are now committed.
 
 Other figures of signoff-D: 66,983 synthesized cells, 10,874 um2 of cells, 358,782 um of wire, 90.6 mW on the workload, bench 1000 cells per kcycle with latency 15 and spread 0, make check 27 of 27, make fanout 21 sinks at most, SLVT 16.2%, scan_sim 13 of 13, reset_sim 13 of 13, integration check 20 of 20.
+
+Signoff-E: layout-7
+-------------------
+
+Layout-7 is ``make signoff`` at 8 threads from a fresh clone of b31c0b7 into an empty build folder: the clock gates split by channel, and synthesis that keeps every register. It ended in ``SIGNOFF FAIL hollyhock_kf (not signed off): 25 passed; failed: equiv, rtl, clocks, rebuilt``. Setup was +19.1 ps (func, SS) and hold +3.5 ps (shift, FF), with electrical 13 of 13, IR 1.33%, DRC clean in the 50 windows drawn and LVS clean. The clocks check failed only on its pending row: port skew, the miss of layout-5, now passes, as does ``make clock_report`` (core_clk 56.3 ps skew at SS).
+
+====================  =============================================================================
+check                 failure
+====================  =============================================================================
+rtl                   ``yosys exited with -9``: the machine ran out of memory while layout-6 ran beside it; the same check on layout-7's global-route database gave the registers item passing and 17 random differences (runs/closure.rst)
+equiv                 18 registers of ``u_update.u_recip.product_low`` differ, behind the copy of a tied register (runs/closure.rst)
+clocks                nothing fails under the pending row for port skew
+rebuilt               ``views/`` held layout-5's views
+floorplan check       ``routing_layers: stage.tcl: no -clock range``: the check read only literal ranges, and the stage session takes its range as an option; the check now reads that option
+====================  =============================================================================
+
+Layout-6 (aaa6953, stock synthesis, 6 threads) was stopped before its views, so that layout-7's sign-off had the memory. The rtl check on its global-route database read the 82 differing registers of layout-5.
