@@ -1,0 +1,13 @@
+export DESIGN_NAME = copy_probe
+export PLATFORM    = asap7
+export VERILOG_FILES = $(WORK)/rtl/clock_gate.sv $(WORK)/rtl/copy_probe.sv
+export SDC_FILE      = $(WORK)/flow/copy_probe.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 889
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT ?= $(WORK)/synth_booth.tcl
+export CORNER       = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS      = -noabc
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
