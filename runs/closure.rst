@@ -52,7 +52,7 @@ The stock netlist left no undecided point, so the random runs had never run. We 
      - 106
      - 7 differences (``correction_base[15]`` in cycle 6)
 
-Reduced designs (``kf_recip`` at widths 27 and 13, ``kf_predict``), synthesized with the same script, pass with every point proved. A copy with the same clock and D as its original can differ from it only in a start state that the RTL cannot reach, so the differences come from the random runs' start states for copies, not from the netlist. The equiv check, which handles the same copies, proves the final netlist equal to the synthesized one. The random item stays open as a fault of the command (pending row ``rtl:random``).
+Reduced designs (``kf_recip`` at widths 27 and 13, ``kf_predict``), synthesized with the same script, pass with every point proved. A copy with the same clock and D as its original can differ from it only in a start state that the RTL cannot reach, so the differences come from the random runs' start states for copies, not from the netlist. The equiv check, which handles the same copies, proves the final netlist equal to the synthesized one. A small case in signoff/repro/rtl_random_copies reproduces it (``run.sh``). A gated 16-bit register with 31 exact copies beside a Booth-mapped product sum passes the rtl check without the copies and fails its random item with them (31 differences, all in cycle 0), while every register that reads a copy is proved and equiv proves the copies equal. With a load enable in place of the clock gate the copies pass. So the fault needs a copy on a gated clock and some undecided point elsewhere, which the full design has in the stage registers of ``kf_recip``. The random item stays open as a fault of the command (pending row ``rtl:random``).
 
 Naming every flop after its RTL register (``rename -wire -move-to-cell``) passed the 32-copy case but broke the pairing of the layout's own copies (5,133 of 11,178 registers differing after placement), so it was dropped.
 
