@@ -77,9 +77,11 @@ utl::report "Shift hold buffers: $shift_buffers"
 
 # REPAIR
 # repair_design passes over nets held by case analysis, and the scan enable then keeps its slow edges, so the
-# test inputs are freed while it runs. Setup repair keeps every buffer, so that the shift hold buffers stay.
+# test inputs are freed while it runs. Slews are held 5% under their limit, because every net is routed again
+# after the ECO: on layout-8 a scan-in pin within its limit before the ECO read 321.6 ps after it. Setup repair keeps
+# every buffer, so that the shift hold buffers stay.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin 5
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
 repair_timing -hold -hold_margin 5
