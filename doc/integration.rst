@@ -3,7 +3,7 @@ Hollyhock-KF integration notes
 
 ``hollyhock_kf`` is one flat hard macro in ASAP7. It runs ``core_clk`` at 1.125 GHz (889 ps at SS) and the register ring on ``ring_clk`` at 100 MHz, and it contains eight ``fakeregfile_128x64`` SRAMs in a band along its south edge. These notes give what chip integration needs to place, supply, clock, time and test it. The behaviour at the ports is specified in the Hollyhock-KF interface document, and the design in the Hollyhock-KF specification.
 
-The design is not signed off (see Open items). Figures below come from layout-5, the run of record of release 1.0, and its views.
+Figures below come from layout-9, the run of record of release 1.1, and its views.
 
 Views
 -----
@@ -124,25 +124,25 @@ The block's grid ends in an M8 and M9 mesh whose M9 straps are its supply pins. 
      - 4.928, then every 21.6 um to 177.728
      - 1.6 um wide, y from 2.151 to 125.289 um
 
-Static IR drop was analysed with each SRAM at its own Liberty power plus 2.0 mW, about 8.2 mW each on the workload (65.5 mW for the eight). The block's power on the workload is 90.6 mW (signoff-D on layout-5). The limit is 2% per rail, measured from the M9 pins inward, so it is the block's share only, and the SoC's drop up to the pins adds to it. The block meets its share in signoff-D (1.40% VDD, 1.23% VSS).
+Static IR drop was analysed with each SRAM at its own Liberty power plus 2.0 mW, about 8.2 mW each on the workload (65.5 mW for the eight). The block's power on the workload is 91.4 mW (signoff-G on layout-9). The limit is 2% per rail, measured from the M9 pins inward, so it is the block's share only, and the SoC's drop up to the pins adds to it. The block meets its share in signoff-G (1.18% VDD, 1.33% VSS).
 
 Clocks
 ------
 
 ``core_clk`` enters on the west edge 6 um above the south-west corner, where the SoC's clock spine ends. Its tree has a root buffer at the pin, a trunk to the centre of the loads and one branch per quadrant. ``ring_clk`` enters on the east edge and has a tree of its own. The two clocks are asynchronous in functional mode.
 
-Insertion and skew over every sink, SRAM clock pins included, from ``make clock_report`` on the routed and extracted database of layout-5:
+Insertion and skew over every sink, SRAM clock pins included, from ``make clock_report`` on the routed and extracted database of layout-9:
 
 ==========  ======  ==========  ==========  ==========  ========
 clock       corner  min, ps     mean, ps    max, ps     skew, ps
 ==========  ======  ==========  ==========  ==========  ========
-core_clk    SS      225.2       270.2       336.0       110.9
-core_clk    FF      132.1       153.1       188.6       56.4
-ring_clk    SS      277.6       295.2       311.0       33.4
-ring_clk    FF      145.1       156.5       168.3       23.1
+core_clk    SS      239.3       267.7       294.0       54.7
+core_clk    FF      135.8       151.4       165.2       29.4
+ring_clk    SS      281.6       299.7       322.6       41.0
+ring_clk    FF      146.6       158.8       180.9       34.3
 ==========  ======  ==========  ==========  ==========  ========
 
-The limits are 350 ps insertion and 80 ps skew. Skew at SS misses its limit because of one late gated subtree in SRAM bank 1 (71 sinks at 320 to 336 ps), see Open items. The ring tree is delayed to arrive with the core tree, because both clocks come from one source in shift. The Liberty models carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin, for a clock tree tool to balance against (194.3 and 310.3 ps for ``core_clk`` at SS, 239.2 and 286.0 ps for ``ring_clk``). These are lower than the figures above, partly because the models have no derates. We have not traced the rest of the difference.
+The limits are 350 ps insertion and 80 ps skew. A clock gate whose registers lie in more than one channel between the SRAMs has a copy in each channel, so no gated tree crosses a macro. The ring tree is delayed to arrive with the core tree, because both clocks come from one source in shift. The Liberty models carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin, for a clock tree tool to balance against (204.2 and 270.2 ps for ``core_clk`` at SS, 243.1 and 297.1 ps for ``ring_clk``). These are lower than the figures above, partly because the models have no derates. We have not traced the rest of the difference.
 
 Port budgets
 ------------
@@ -160,42 +160,42 @@ Every port budget is an input or output delay counted from the mean clock arriva
    * - ``state_*`` and ``meas_*`` inputs, ``post_tready``
      - core_clk
      - 400 in
-     - +31.4
-     - +8.4
+     - +37.1
+     - +51.1
    * - ``post_*`` outputs, ``state_tready``, ``meas_tready``
      - core_clk
      - 445 out
-     - +230.8
-     - +170.9
+     - +209.5
+     - +164.8
    * - ``ring_in_*``
      - ring_clk
      - 4,000 in
-     - +5,749.2
-     - +5,766.6
+     - +5,734.2
+     - +5,745.7
    * - ``ring_out_*``
      - ring_clk
      - 4,000 out
-     - +5,780.7
-     - +5,746.9
+     - +5,753.2
+     - +5,718.5
    * - ``core_rst_n``, ``ring_rst_n``
      - own clock
      - 400 in, at most 889 to the synchroniser
-     - +181.2, +168.1
+     - +191.2, +164.5
      -
    * - ``scan_in``
      - core_clk
      - 400 in (4,000 in shift)
-     - +147.5
+     - +147.9
      -
    * - ``scan_out``
      - core_clk
      - 445 out (4,000 in shift)
-     - +137.5
+     - +194.8
      -
 
 The block slack is the worst over the group in the block's own session at SS, with extracted parasitics and the derates. The check slack is from the integration check on the Liberty model, which has no derates. Every input reaches its registers through a few gates at most, and every output leaves a register (Hollyhock-KF interface, Ports).
 
-Hold at the inputs is timed with 0 ps minimum input delay behind a BUFx2 driver, and it is met at FF with little to spare. The model sessions have no driver. In the FF model session of layout-5 the worst hold slack is +1.7 ps, so the SoC's paths into the stream inputs should be no faster than one BUFx2 stage.
+Hold at the inputs is timed with 0 ps minimum input delay behind a BUFx2 driver, and it is met at FF with little to spare. The model sessions have no driver. In the FF model session of layout-9 the worst hold slack is -2.2 ps, so the SoC's paths into the stream inputs must be no faster than one BUFx2 stage.
 
 Resets
 ------
@@ -231,7 +231,7 @@ Note that OpenSTA passes no clock edge through a clock gate whose test enable is
 Scan chains
 -----------
 
-Full scan runs in 12 chains, chain N from ``scan_in[N]`` to ``scan_out[N]``. Chains 0, 10 and 11 hold 946 flops and chains 1 to 9 hold 947 each (11,361 in all), reordered by clock leaf after the clock tree. Chain 3 passes into the ring clock's flops and back through two lockup latches (``scan_lockup_0`` and ``scan_lockup_1``), each open while the launching clock is low, so shift works with both clocks in phase.
+Full scan runs in 12 chains, chain N from ``scan_in[N]`` to ``scan_out[N]``. Chains 0 to 4, 10 and 11 hold 965 flops and chains 5 to 9 hold 966 each (11,585 in all), reordered by clock leaf after the clock tree. Chain 3 passes into the ring clock's flops and back through two lockup latches (``scan_lockup_0`` and ``scan_lockup_1``), each open while the launching clock is low, so shift works with both clocks in phase.
 
 Each flop's SI takes the previous flop's QN, so the chains invert along their length. ``hollyhock_kf_scan_chains.txt`` gives, for each chain, a header line (chain, scan-in port, scan-out port, flop count, polarity at the scan-out port) and then every flop and latch in shift order with its polarity, which is ``true`` where the cell's input carries the bit as it entered at ``scan_in`` and ``inverted`` otherwise. Names are those of the DEF. ``make views`` traces the chains on the final database from each ``scan_in`` port through SI and QN, hold buffers and lockup latches, and fails if a chain branches, breaks or leaves a scan flop out.
 
@@ -249,21 +249,21 @@ What the models and GDS leave out
        - TT, ps
        - FF, ps
      * - stream inputs
-       - 28.1 to 38.7
-       - 21.4 to 32.3
-       - 18.1 to 27.3
+       - 26.4 to 40.2
+       - 20.4 to 30.4
+       - 17.2 to 25.2
      * - stream outputs
-       - 6.2 to 8.9
-       - 4.5 to 6.2
-       - 3.5 to 4.7
+       - 6.0 to 9.9
+       - 4.2 to 6.7
+       - 3.3 to 5.2
      * - ring inputs
-       - 31.4 to 33.5
-       - 23.8 to 25.1
-       - 19.6 to 20.5
+       - 32.9 to 36.8
+       - 24.8 to 27.3
+       - 20.4 to 22.1
      * - ring outputs
-       - 7.5 to 9.2
-       - 5.0 to 6.2
-       - 3.6 to 4.8
+       - 6.9 to 10.5
+       - 5.1 to 6.9
+       - 3.8 to 4.9
 
   Slack read from the models is higher by that much. The SoC's analysis must add its own derate on the block's arcs or keep that margin.
 - The models hold functional-mode arcs only. Shift mode is timed at 10 ns on the block's own database.
@@ -281,12 +281,9 @@ Integration check
 - every Liberty file's pins against the LEF,
 - every stream and ring port at SS against its budget, with ``core_clk`` at 889 ps, 27 ps setup uncertainty and 5 fF on every output.
 
-The neighbouring registers are taken to be clocked within the macro's own clock tree paths: inputs are launched at the late end and outputs captured at the early end, which is more severe than the block's own reference at the mean. It prints a PASS or FAIL line per item and exits with an error on any failure. On layout-5 it passed all 20 items, with the worst port at +8.4 ps (``post_tready``). It was seen to fail on a LEF with ``meas_tdata[0]`` moved to the west edge and on a Liberty file with the setup arc of ``state_tvalid`` raised by 500 ps.
+The neighbouring registers are taken to be clocked within the macro's own clock tree paths: inputs are launched at the late end and outputs captured at the early end, which is more severe than the block's own reference at the mean. It prints a PASS or FAIL line per item and exits with an error on any failure. On layout-9 it passed all 20 items, with the worst port at +51.1 ps (``post_tready``). It was seen to fail on a LEF with ``meas_tdata[0]`` moved to the west edge and on a Liberty file with the setup arc of ``state_tvalid`` raised by 500 ps.
 
 Open items
 ----------
 
-These stand in the sign-off pending list and bear on integration:
-
-- Port skew at SS is 54.6 ps against 44.45 ps on one port register (``g_bank[1].u_bank/last_data[56]``), and skew over every sink is 110.9 ps at SS against 80 ps. Both come from the gated subtree behind ``g_bank[1].u_bank/last_clk``, which arrives about 30 ps after the rest of the tree. Insertion stays within 350 ps.
-- The register-level comparison of the netlist with the RTL leaves 82 registers unpaired behind registers that synthesis merged or renamed, while equivalence with the synthesized netlist and the testbench on both netlists pass.
+No open item bears on integration. The one left open, a register inside the block with 26 sinks against the plan's 24, is described in the README.

@@ -182,3 +182,14 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - 0 (router, and deck in 50 of 247 windows)
      - 13,548 (60%)
      - signoff.rst, closure.rst
+   * - layout-8
+     - b96221b, scripts of 5c46a7c (enable nets, no copies of tied registers), make signoff at 8 threads
+     - GDS, ECO, views and sign-off
+     - yes
+     - +3.2 (place), +15.5 (sign-off)
+     - 0
+     - +4.2 (sign-off, FF)
+     - 0
+     - 0 (router, and deck in 50 of 247 windows)
+     - 13,548 (60%)
+     - signoff.rst

@@ -117,3 +117,13 @@ floorplan check       ``routing_layers: stage.tcl: no -clock range``: the check 
 ====================  =============================================================================
 
 Layout-6 (aaa6953, stock synthesis, 6 threads) was stopped before its views, so that layout-7's sign-off had the memory. The rtl check on its global-route database read the 82 differing registers of layout-5.
+
+Signoff-F: layout-8
+-------------------
+
+Layout-8 is ``make signoff`` at 8 threads from a fresh clone of 5c46a7c: layout-7 with the enable nets of the clock gate copies repaired in the tree stage, tied registers left out of the register copies, and the floorplan check reading the stage session's clock range. It ended in ``SIGNOFF FAIL hollyhock_kf (not signed off): 27 passed; failed: electrical, rebuilt``. The rtl check passed 7 of 7, with 102 points resting on its random runs and no difference in them, and equiv passed 6 of 6. Setup was +15.5 ps (func, SS) and hold +4.2 ps (FF, both modes). The two failures were::
+
+    fail slew/func/SS: 1 pins over; worst g_bank[4].u_bank/read_column[5]$_DFF_P_/SI 0.3216 ns (at most 0.32)
+    fail views/hollyhock_kf.lef: differs from build/flow/views/hollyhock_kf.lef
+
+The ECO routes every net again, and its ``repair_design`` had found no slew over the limit on the final SPEF. It now repairs with a 5% margin. ``views/`` held layout-5's views. Of the project's checks, ``make fanout`` failed on the one tied register that is no longer copied (26 sinks against 24), and the others passed.
