@@ -62,8 +62,8 @@ The tools are those installed on the machine: `signoff` (the sign-off command, w
 | command | does |
 |---|---|
 | `bash .ci/run` | installs pytest if missing and runs `make ci`, the landing checks (the test command) |
-| `make ci` | model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, `make place`, `signoff run --early` on the placed database, `make check`, `make fanout` on the placed database |
-| `make signoff` | rebuilds to GDS with the ECO (`make eco`), stops if the build fails, runs the project's own checks on the result (`check`, `fanout`, `vt_share`, `clock_report`, `scan_sim`, `reset_sim`), builds the views and then runs `signoff run --record` on the whole design; about three and a half hours at 8 threads |
+| `make ci` | model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, `make place`, `signoff run --early` on the placed database, `make check`, `make fanout` on the placed database, `make reset_sim`; a project check whose name stands as a key in `signoff/pending` is reported open when it fails, and fails the run when it passes until its row goes |
+| `make signoff` | rebuilds to GDS with the ECO (`make eco`), stops if the build fails, runs the project's own checks on the result (`check`, `fanout`, `vt_share`, `clock_report`, `scan_sim`, `reset_sim`), builds the views and then runs `signoff run --record` on the whole design; about an hour and a half at 8 threads on this machine |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `global_route`, `detail_route`, `final`, `eco` | the flow stages, each redone only when the content of its inputs changes |
 | `make views` | from the final database: LEF, Liberty at SS, TT and FF (one corner per session), netlists with and without physical cells, SPEF, SDC by mode, scan chain order and a manifest, in `build/flow/views`, then the integration check (`flow/check_views.tcl`) |
 | `make check`, `fanout`, `clock_report`, `scan_sim`, `reset_sim` | floorplan and scan targets, register fanout through buffers and inverters, insertion and skew over every sink, scan shift through every chain, four-state reset run in Icarus |
@@ -83,5 +83,5 @@ The tools are those installed on the machine: `signoff` (the sign-off command, w
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis settings and the Tcl stages |
 | `scripts/` | landing and sign-off scripts, scan netlist and simulation |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configuration, the locked limits, the pending list, and in `repro/` a small case that reproduces a fault of the rtl check |
 | `runs/` | run table, run records and the layout picture |
