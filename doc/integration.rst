@@ -136,13 +136,13 @@ Insertion and skew over every sink, SRAM clock pins included, from ``make clock_
 ==========  ======  ==========  ==========  ==========  ========
 clock       corner  min, ps     mean, ps    max, ps     skew, ps
 ==========  ======  ==========  ==========  ==========  ========
-core_clk    SS      239.3       267.7       294.0       54.7
-core_clk    FF      135.8       151.4       165.2       29.4
-ring_clk    SS      281.6       299.7       322.6       41.0
-ring_clk    FF      146.6       158.8       180.9       34.3
+core_clk    SS      239.7       268.0       294.4       54.7
+core_clk    FF      136.1       151.6       166.0       29.9
+ring_clk    SS      281.5       299.7       322.6       41.1
+ring_clk    FF      146.4       158.7       180.8       34.3
 ==========  ======  ==========  ==========  ==========  ========
 
-The limits are 350 ps insertion and 80 ps skew. A clock gate whose registers lie in more than one channel between the SRAMs has a copy in each channel, so no gated tree crosses a macro. The ring tree is delayed to arrive with the core tree, because both clocks come from one source in shift. The Liberty models carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin, for a clock tree tool to balance against (204.2 and 270.2 ps for ``core_clk`` at SS, 243.1 and 297.1 ps for ``ring_clk``). These are lower than the figures above, partly because the models have no derates. We have not traced the rest of the difference.
+The limits are 350 ps insertion and 80 ps skew. A clock gate whose registers lie in more than one channel between the SRAMs has a copy in each channel, so no gated tree crosses a macro. The ring tree is delayed to arrive with the core tree, because both clocks come from one source in shift. The Liberty models carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin, for a clock tree tool to balance against (204.6 and 270.5 ps for ``core_clk`` at SS, 243.0 and 297.1 ps for ``ring_clk``). These are lower than the figures above, partly because the models have no derates. We have not traced the rest of the difference.
 
 Port budgets
 ------------
@@ -160,42 +160,42 @@ Every port budget is an input or output delay counted from the mean clock arriva
    * - ``state_*`` and ``meas_*`` inputs, ``post_tready``
      - core_clk
      - 400 in
-     - +37.1
-     - +51.1
+     - +35.6
+     - +49.6
    * - ``post_*`` outputs, ``state_tready``, ``meas_tready``
      - core_clk
      - 445 out
-     - +209.5
-     - +164.8
+     - +210.2
+     - +165.0
    * - ``ring_in_*``
      - ring_clk
      - 4,000 in
-     - +5,734.2
-     - +5,745.7
+     - +5,736.3
+     - +5,747.8
    * - ``ring_out_*``
      - ring_clk
      - 4,000 out
-     - +5,753.2
-     - +5,718.5
+     - +5,753.5
+     - +5,718.8
    * - ``core_rst_n``, ``ring_rst_n``
      - own clock
      - 400 in, at most 889 to the synchroniser
-     - +191.2, +164.5
+     - +190.3, +164.5
      -
    * - ``scan_in``
      - core_clk
      - 400 in (4,000 in shift)
-     - +147.9
+     - +148.3
      -
    * - ``scan_out``
      - core_clk
      - 445 out (4,000 in shift)
-     - +194.8
+     - +196.5
      -
 
 The block slack is the worst over the group in the block's own session at SS, with extracted parasitics and the derates. The check slack is from the integration check on the Liberty model, which has no derates. Every input reaches its registers through a few gates at most, and every output leaves a register (Hollyhock-KF interface, Ports).
 
-Hold at the inputs is timed with 0 ps minimum input delay behind a BUFx2 driver, and it is met at FF with little to spare. The model sessions have no driver. In the FF model session of layout-9 the worst hold slack is -2.2 ps, so the SoC's paths into the stream inputs must be no faster than one BUFx2 stage.
+Hold at the inputs is timed with 0 ps minimum input delay behind a BUFx2 driver, and it is met at FF with little to spare. The model sessions have no driver. In the FF model session of layout-9 the worst hold slack is -3.6 ps, so the SoC's paths into the stream inputs must be no faster than one BUFx2 stage.
 
 Resets
 ------
@@ -253,17 +253,17 @@ What the models and GDS leave out
        - 20.4 to 30.4
        - 17.2 to 25.2
      * - stream outputs
-       - 6.0 to 9.9
-       - 4.2 to 6.7
-       - 3.3 to 5.2
+       - 6.0 to 9.8
+       - 4.3 to 6.8
+       - 3.2 to 5.1
      * - ring inputs
-       - 32.9 to 36.8
-       - 24.8 to 27.3
+       - 32.8 to 36.8
+       - 24.7 to 27.3
        - 20.4 to 22.1
      * - ring outputs
-       - 6.9 to 10.5
-       - 5.1 to 6.9
-       - 3.8 to 4.9
+       - 6.9 to 10.4
+       - 5.1 to 7.0
+       - 3.9 to 5.0
 
   Slack read from the models is higher by that much. The SoC's analysis must add its own derate on the block's arcs or keep that margin.
 - The models hold functional-mode arcs only. Shift mode is timed at 10 ns on the block's own database.
@@ -281,7 +281,7 @@ Integration check
 - every Liberty file's pins against the LEF,
 - every stream and ring port at SS against its budget, with ``core_clk`` at 889 ps, 27 ps setup uncertainty and 5 fF on every output.
 
-The neighbouring registers are taken to be clocked within the macro's own clock tree paths: inputs are launched at the late end and outputs captured at the early end, which is more severe than the block's own reference at the mean. It prints a PASS or FAIL line per item and exits with an error on any failure. On layout-9 it passed all 20 items, with the worst port at +51.1 ps (``post_tready``). It was seen to fail on a LEF with ``meas_tdata[0]`` moved to the west edge and on a Liberty file with the setup arc of ``state_tvalid`` raised by 500 ps.
+The neighbouring registers are taken to be clocked within the macro's own clock tree paths: inputs are launched at the late end and outputs captured at the early end, which is more severe than the block's own reference at the mean. It prints a PASS or FAIL line per item and exits with an error on any failure. On layout-9 it passed all 20 items, with the worst port at +49.6 ps (``post_tready``). It was seen to fail on a LEF with ``meas_tdata[0]`` moved to the west edge and on a Liberty file with the setup arc of ``state_tvalid`` raised by 500 ps.
 
 Open items
 ----------

@@ -1,27 +1,42 @@
-Hollyhock-KF release 1.0
-========================
+Hollyhock-KF releases
+=====================
+
+Release 1.1
+-----------
+
+Release 1.1 of ``hollyhock_kf`` is the build of commit b26b2cf, run layout-9, with its views, sign-off record and layout picture committed at 2950d73. The release run ends in SIGNOFF PASS (30 checks passed; frozen, antenna, levels and faults not applicable). One target of the plan that sign-off does not measure is missed: register fanout on one register with a tied input.
+
+- ``make signoff`` at 8 threads from a fresh clone of b26b2cf into an empty build folder, with no stage run by hand. Its ``signoff run`` is signoff-G, which wrote ``runs/signoff.csv``.
+- ``signoff run signoff/hollyhock_kf.toml --release`` on that build at 2950d73, with this run's LEF, Liberty and manifest committed in ``views/``.
+
+Against release 1.0, synthesis keeps every RTL register as a flip-flop of its own, so the rtl check pairs the netlist with the RTL. Clock gates whose registers lie on both sides of an SRAM have a copy in each channel, so clock skew over every sink at SS fell from 110.9 to 54.7 ps and port skew passes. Setup is met by 17.3 ps at SS and hold by 4.1 ps at FF over both modes, with extracted parasitics, 5% OCV and the specified uncertainty.
+
+Open: one register with a tied input drives 26 sinks against the plan's 24 (README, Closed and open). The delivered views are as listed for release 1.0 below, from this build.
+
+Release 1.0
+-----------
 
 Release 1.0 of ``hollyhock_kf`` is the build of commit f7ac5ea, run layout-5. The block is not signed off: the release run ended in SIGNOFF FAIL, with 28 checks passing and rtl and clocks failing.
 
 Build and runs
---------------
+~~~~~~~~~~~~~~
 
 - ``make signoff`` from a fresh clone into an empty build folder, started at 64b0ade and continued in the same build at 6dbf2ae after two fixes to the ECO stage. Only stages whose inputs had changed were redone. Its ``signoff run`` is signoff-D, which wrote ``runs/signoff.csv``.
 - ``signoff run signoff/hollyhock_kf.toml --release`` on that build at f7ac5ea, with this run's LEF, Liberty and manifest committed in ``views/``.
 
 Delivered
----------
+~~~~~~~~~
 
 - The routed macro: GDS with the eight SRAMs as empty ``fakeregfile_128x64`` cells, LEF abstract, netlists with and without physical cells, SPEF, SDC for ``func`` and ``shift``, scan chain order, and Liberty models at SS, TT and FF. The LEF and Liberty are in ``views/``, and ``views/MANIFEST`` holds the SHA-256 of the rest.
 - Integration notes (doc/integration.rst) and the sign-off record (runs/signoff.rst, runs/signoff.csv).
 
 Results
--------
+~~~~~~~
 
 Setup is met by 22.2 ps at SS and hold by 4.1 ps over both modes and all three corners, with extracted parasitics, 5% OCV and the specified uncertainty. IR drop, slew, clock pin slew, DRC (50 of 247 windows drawn), LVS, gatesim and mutants pass. Latency is 15 cycles with no spread on the RTL and on the final netlist, and no register output reaches more than 21 sinks.
 
 Open
-----
+~~~~
 
 - Port skew at SS, 54.6 ps against 44.45 ps on one register, and skew over every sink, 110.9 ps against 80 ps, both from one gated subtree in SRAM bank 1.
 - The rtl check, 82 registers unpaired behind registers that synthesis merged or renamed.

@@ -149,7 +149,7 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - 0 (router, before the ECO)
      - 13,556 (60%, global route)
      - closure.rst
-   * - layout-5 (run of record)
+   * - layout-5
      - b96221b, scripts of 6dbf2ae, clean make signoff
      - GDS, ECO, views and sign-off
      - yes
@@ -193,3 +193,14 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - 0 (router, and deck in 50 of 247 windows)
      - 13,548 (60%)
      - signoff.rst
+   * - layout-9 (run of record)
+     - b96221b, scripts of b26b2cf (ECO slew margin), clean make signoff at 8 threads
+     - GDS, ECO, views and sign-off
+     - yes
+     - +3.2 (place), +17.3 (sign-off)
+     - 0
+     - +4.1 (sign-off, FF, both modes)
+     - 0
+     - 0 (router, and deck in 50 of 247 windows)
+     - 13,562 (60%)
+     - signoff.rst, closure.rst

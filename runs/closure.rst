@@ -144,19 +144,21 @@ The copy has the same next state, a constant, as every other tied register on it
 Run of record
 -------------
 
-Layout-5 (``make signoff``, runs/signoff.rst) carries every fix above through to sign-off:
+Layout-5 (signoff-D) carried the classes of the first sign-off misses through to sign-off and left the rtl check and clock skew open. Layout-9 (signoff-G, runs/signoff.rst) carries every fix above:
 
-=============================  ===============================  ===============================
-class                          signoff-C (layout-3)             signoff-D (layout-5)
-=============================  ===============================  ===============================
-hold, shift                    -63.2 ps at SS, 349 endpoints    met, +4.1 ps worst over both modes
-scan-enable slew               189 pins over 320 ps             electrical passes, 13 of 13
-clock pin slew, TT             101.6 ps on 9 pins               passes
-IR drop                        3.45% VDD, 3.44% VSS             1.40% VDD, 1.23% VSS
-trunk rule, DRC                replaced by the ECO              0 markers in the 50 windows drawn
-hold buffers after the tree    about 7,900                      2,636 functional, 1,021 shift
-ECO routing                    DRT-1231 (layout-4)              0 markers, every net routed
-rtl                            242 registers                    82 registers, open
-=============================  ===============================  ===============================
+=============================  ===============================  ===============================  ===============================
+class                          signoff-C (layout-3)             signoff-D (layout-5)             signoff-G (layout-9)
+=============================  ===============================  ===============================  ===============================
+hold, shift                    -63.2 ps at SS, 349 endpoints    +4.1 ps worst over both modes    +4.1 ps worst over both modes
+scan-enable slew               189 pins over 320 ps             electrical 13 of 13              electrical 13 of 13
+clock pin slew, TT             101.6 ps on 9 pins               52.4 ps                          36.9 ps
+IR drop                        3.45% VDD, 3.44% VSS             1.40% VDD, 1.23% VSS             1.18% VDD, 1.33% VSS
+trunk rule, DRC                replaced by the ECO              0 markers in 50 windows          0 markers in 50 windows
+ECO routing                    DRT-1231 (layout-4)              0 markers                        0 markers
+rtl                            242 registers                    82 registers                     passes, 7 of 7
+clock skew, SS, every sink     not recorded here                110.9 ps                         54.7 ps
+port skew, SS                  not recorded here                54.6 ps on one register          22.4 ps
+setup, func, SS                +1.5 ps                          +22.2 ps                         +17.3 ps
+=============================  ===============================  ===============================  ===============================
 
-The run found a new miss, clock skew from one gated subtree (runs/signoff.rst), which stays open with the rtl check.
+The synthesis change and the tied registers left one new miss, the fanout of ``u_update.u_recip.seed_fraction_low[2]`` (26 sinks against 24), which stays open.

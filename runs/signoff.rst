@@ -127,3 +127,12 @@ Layout-8 is ``make signoff`` at 8 threads from a fresh clone of 5c46a7c: layout-
     fail views/hollyhock_kf.lef: differs from build/flow/views/hollyhock_kf.lef
 
 The ECO routes every net again, and its ``repair_design`` had found no slew over the limit on the final SPEF. It now repairs with a 5% margin. ``views/`` held layout-5's views. Of the project's checks, ``make fanout`` failed on the one tied register that is no longer copied (26 sinks against 24), and the others passed.
+
+Signoff-G: layout-9, the run of record
+--------------------------------------
+
+Layout-9 is ``make signoff`` at 8 threads from a fresh clone of b26b2cf into an empty build folder under ``/var/cache``, with no stage run by hand. It differs from layout-8 only in the ECO, whose ``repair_design`` now keeps slews 5% under their limit (``Found 1 slew violations``, 2 buffers). Its ``signoff run`` ended in ``SIGNOFF FAIL hollyhock_kf (not signed off): 28 passed; failed: rebuilt``, since ``views/`` still held layout-5's views, and wrote ``runs/signoff.csv``. Every other check passed: setup +17.3 ps (func, SS), hold +4.1 ps (FF, both modes), electrical 13 of 13, clocks 16 of 16 (port skew 22.4 ps at SS), rtl 7 of 7 (102 points resting on random runs, no difference), equiv 6 of 6, IR 1.18% VDD and 1.33% VSS, DRC clean in the 50 windows drawn, LVS clean, gatesim 24 of 24, mutants 27 of 30 and 18 of 20.
+
+Of the project's checks, ``make check`` passed 27 of 27, ``make clock_report`` read core_clk at 239.7 to 294.4 ps at SS (skew 54.7 ps), ``make vt_share`` 14.8% SLVT, ``make scan_sim`` 13 of 13 and ``make reset_sim`` 13 of 13. ``make fanout`` failed on the one tied register (26 sinks against 24), which is listed in signoff/pending.
+
+The release run, ``signoff run signoff/hollyhock_kf.toml --release`` on layout-9's build at 2950d73 with this run's views committed, ended in ``SIGNOFF PASS hollyhock_kf: 30 passed; not applicable: frozen, antenna, levels, faults``. Its record check compared the run's figures with ``runs/signoff.csv`` (19 of 19 within 2%).
