@@ -137,8 +137,25 @@ module kf_recip #(
   end
 
   always_ff @(posedge stage_clock[SEED_STAGE]) begin
-    seed_fraction_low <= lookup_low;
     seed_exponent <= lookup_exponent;
+  end
+
+  // An input narrower than 16 bits leaves the fraction's low 16 - WIDTH bits at zero. They get
+  // no register, because a register with a constant input still loads its fanout.
+  localparam int ZERO_BITS = WIDTH < 16 ? 16 - WIDTH : 0;
+
+  if (ZERO_BITS > 0) begin : g_narrow_fraction
+    logic [7-ZERO_BITS:0] fraction_register;
+
+    always_ff @(posedge stage_clock[SEED_STAGE]) begin
+      fraction_register <= lookup_low[7:ZERO_BITS];
+    end
+
+    assign seed_fraction_low = {fraction_register, {ZERO_BITS{1'b0}}};
+  end else begin : g_full_fraction
+    always_ff @(posedge stage_clock[SEED_STAGE]) begin
+      seed_fraction_low <= lookup_low;
+    end
   end
 
   assign seed_value = seed_entry[15:0];
