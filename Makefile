@@ -197,6 +197,25 @@ check_views:
 	mkdir -p $(VIEW_DIR)/logs
 	$(VIEW_CHECK)
 
+# RTL CHECK ON THE SYNTHESIZED NETLIST
+# Stands in for the rtl check's random runs on the final database, which start a register copy apart from its
+# original (signoff/repro/rtl_random_copies). The synthesized netlist has no copies, and the equiv check proves
+# the final netlist equal to it.
+RTL_SYNTH_NETLIST ?= $(FLOW_DIR)/1_synth.v
+RTL_SYNTH_DIR     ?= $(FLOW_DIR)/rtl_synth
+
+.PHONY: rtl_synth
+
+rtl_synth:
+	rm -rf $(RTL_SYNTH_DIR)
+	mkdir -p $(RTL_SYNTH_DIR)
+	cp $(RTL_SYNTH_NETLIST) $(RTL_SYNTH_DIR)/1_synth.v
+	SYNTH_NETLIST=$(RTL_SYNTH_DIR)/1_synth.v SYNTH_DB=$(RTL_SYNTH_DIR)/6_final.odb \
+	  openroad -no_init -no_splash -exit flow/synth_db.tcl > $(RTL_SYNTH_DIR)/synth_db.log 2>&1
+	signoff run signoff/hollyhock_kf.toml --only rtl -D flow=$(RTL_SYNTH_DIR) --out $(RTL_SYNTH_DIR)/signoff \
+	  | tee $(RTL_SYNTH_DIR)/signoff.log
+	grep -q '^PASS  rtl ' $(RTL_SYNTH_DIR)/signoff.log
+
 # SIMULATION CHECKS
 SIM_DIR ?= build/simchecks
 SCAN_DB ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.odb) $(FLOW_DIR)/place.odb)

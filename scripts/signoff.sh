@@ -22,6 +22,7 @@ step vt_share make vt_share VT_DB=$flow/6_final.odb
 step clock_tree make clock_report CLOCK_DB=$flow/6_final.odb
 step scan_shift make scan_sim SCAN_DB=$flow/6_final.odb
 step reset make reset_sim
+step rtl_synth make rtl_synth
 
 # HAND-OFF VIEWS
 step views make views
