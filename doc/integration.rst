@@ -3,7 +3,7 @@ Hollyhock-KF integration notes
 
 ``hollyhock_kf`` is one flat hard macro in ASAP7. It runs ``core_clk`` at 1.125 GHz (889 ps at SS) and the register ring on ``ring_clk`` at 100 MHz, and it contains eight ``fakeregfile_128x64`` SRAMs in a band along its south edge. These notes give what chip integration needs to place, supply, clock, time and test it. The behaviour at the ports is specified in the Hollyhock-KF interface document, and the design in the Hollyhock-KF specification.
 
-Figures below come from layout-9, the run of record of release 1.1, and its views.
+Figures below come from layout-10, the run of record of release 1.2, and its views.
 
 Views
 -----
@@ -59,7 +59,7 @@ Positions are pin centres in um from the die's origin, y on the west and east ed
    * - west
      - M4
      - ``scan_out[11:0]``
-     - 6.252 to 25.740
+     - 6.252 to 16.620
    * - west
      - M4
      - ``test_mode``
@@ -67,7 +67,7 @@ Positions are pin centres in um from the die's origin, y on the west and east ed
    * - west
      - M4
      - ``scan_en``
-     - 124.812
+     - 124.716
    * - west
      - M4
      - ``scan_in[11:0]``
@@ -75,31 +75,31 @@ Positions are pin centres in um from the die's origin, y on the west and east ed
    * - north
      - M5
      - ``state_tdata``, ``state_tlast``, ``state_tuser``, ``state_tvalid``, ``state_tready``
-     - 20.940 to 62.124
+     - 1.548 to 53.676
    * - north
      - M5
      - ``meas_tdata``, ``meas_tlast``, ``meas_tuser``, ``meas_tvalid``, ``meas_tready``
-     - 62.220 to 66.732
+     - 62.220 to 103.020
    * - north
      - M5
      - ``post_tready``
-     - 124.428
+     - 140.748
    * - north
      - M5
      - ``post_tvalid``, ``post_tlast``, ``post_tdata``, ``post_tuser``
-     - 146.316 to 184.908
+     - 141.516 to 184.716
    * - east
      - M4
      - ``ring_clk``
-     - 81.420
+     - 78.636
    * - east
      - M4
      - ``ring_in_data``, ``ring_in_valid``, ``ring_out_data``, ``ring_out_valid``
-     - 88.236 to 97.452
+     - 83.244 to 89.196
    * - east
      - M4
      - ``ring_rst_n``
-     - 98.124
+     - 89.292
 
 The exact shape of every pin is in the LEF, and the integration check holds it to the final DEF.
 
@@ -122,27 +122,27 @@ The block's grid ends in an M8 and M9 mesh whose M9 straps are its supply pins. 
    * - VSS
      - 9
      - 4.928, then every 21.6 um to 177.728
-     - 1.6 um wide, y from 2.151 to 125.289 um
+     - 1.6 um wide, y from 2.151 to 125.760 um
 
-Static IR drop was analysed with each SRAM at its own Liberty power plus 2.0 mW, about 8.2 mW each on the workload (65.5 mW for the eight). The block's power on the workload is 91.4 mW (signoff-G on layout-9). The limit is 2% per rail, measured from the M9 pins inward, so it is the block's share only, and the SoC's drop up to the pins adds to it. The block meets its share in signoff-G (1.18% VDD, 1.33% VSS).
+Static IR drop was analysed with each SRAM at its own Liberty power plus 2.0 mW, about 8.2 mW each on the workload (65.5 mW for the eight). The block's power on the workload is 91.3 mW (signoff-H on layout-10). The limit is 2% per rail, measured from the M9 pins inward, so it is the block's share only, and the SoC's drop up to the pins adds to it. The block meets its share in signoff-H (1.26% VDD, 1.38% VSS).
 
 Clocks
 ------
 
 ``core_clk`` enters on the west edge 6 um above the south-west corner, where the SoC's clock spine ends. Its tree has a root buffer at the pin, a trunk to the centre of the loads and one branch per quadrant. ``ring_clk`` enters on the east edge and has a tree of its own. The two clocks are asynchronous in functional mode.
 
-Insertion and skew over every sink, SRAM clock pins included, from ``make clock_report`` on the routed and extracted database of layout-9:
+Insertion and skew over every sink, SRAM clock pins included, from ``make clock_report`` on the routed and extracted database of layout-10:
 
 ==========  ======  ==========  ==========  ==========  ========
 clock       corner  min, ps     mean, ps    max, ps     skew, ps
 ==========  ======  ==========  ==========  ==========  ========
-core_clk    SS      239.7       268.0       294.4       54.7
-core_clk    FF      136.1       151.6       166.0       29.9
-ring_clk    SS      281.5       299.7       322.6       41.1
-ring_clk    FF      146.4       158.7       180.8       34.3
+core_clk    SS      240.6       269.0       293.3       52.7
+core_clk    FF      137.7       153.4       168.7       31.0
+ring_clk    SS      280.8       297.4       317.9       37.1
+ring_clk    FF      146.7       158.0       169.1       22.4
 ==========  ======  ==========  ==========  ==========  ========
 
-The limits are 350 ps insertion and 80 ps skew. A clock gate whose registers lie in more than one channel between the SRAMs has a copy in each channel, so no gated tree crosses a macro. The ring tree is delayed to arrive with the core tree, because both clocks come from one source in shift. The Liberty models carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin, for a clock tree tool to balance against (204.6 and 270.5 ps for ``core_clk`` at SS, 243.0 and 297.1 ps for ``ring_clk``). These are lower than the figures above, partly because the models have no derates. We have not traced the rest of the difference.
+The limits are 350 ps insertion and 80 ps skew. A clock gate whose registers lie in more than one channel between the SRAMs has a copy in each channel, so no gated tree crosses a macro. The ring tree is delayed to arrive with the core tree, because both clocks come from one source in shift. The Liberty models carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin, for a clock tree tool to balance against (207.3 and 269.3 ps for ``core_clk`` at SS, 241.9 and 292.6 ps for ``ring_clk``). These are lower than the figures above, partly because the models have no derates. We have not traced the rest of the difference.
 
 Port budgets
 ------------
@@ -160,42 +160,42 @@ Every port budget is an input or output delay counted from the mean clock arriva
    * - ``state_*`` and ``meas_*`` inputs, ``post_tready``
      - core_clk
      - 400 in
-     - +35.6
-     - +49.6
+     - +35.3
+     - +52.2
    * - ``post_*`` outputs, ``state_tready``, ``meas_tready``
      - core_clk
      - 445 out
-     - +210.2
-     - +165.0
+     - +218.6
+     - +175.9
    * - ``ring_in_*``
      - ring_clk
      - 4,000 in
-     - +5,736.3
-     - +5,747.8
+     - +5,729.4
+     - +5,743.8
    * - ``ring_out_*``
      - ring_clk
      - 4,000 out
-     - +5,753.5
-     - +5,718.8
+     - +5,766.8
+     - +5,733.8
    * - ``core_rst_n``, ``ring_rst_n``
      - own clock
      - 400 in, at most 889 to the synchroniser
-     - +190.3, +164.5
+     - +189.8, +164.7
      -
    * - ``scan_in``
      - core_clk
      - 400 in (4,000 in shift)
-     - +148.3
+     - +125.1
      -
    * - ``scan_out``
      - core_clk
      - 445 out (4,000 in shift)
-     - +196.5
+     - +194.5
      -
 
 The block slack is the worst over the group in the block's own session at SS, with extracted parasitics and the derates. The check slack is from the integration check on the Liberty model, which has no derates. Every input reaches its registers through a few gates at most, and every output leaves a register (Hollyhock-KF interface, Ports).
 
-Hold at the inputs is timed with 0 ps minimum input delay behind a BUFx2 driver, and it is met at FF with little to spare. The model sessions have no driver. In the FF model session of layout-9 the worst hold slack is -3.6 ps, so the SoC's paths into the stream inputs must be no faster than one BUFx2 stage.
+Hold at the inputs is timed with 0 ps minimum input delay behind a BUFx2 driver, and it is met at FF with little to spare. The model sessions have no driver. The worst hold slack in the FF model session is +3.8 ps on layout-10 and was -3.6 ps on layout-9, so the SoC's paths into the stream inputs must be no faster than one BUFx2 stage.
 
 Resets
 ------
@@ -231,7 +231,7 @@ Note that OpenSTA passes no clock edge through a clock gate whose test enable is
 Scan chains
 -----------
 
-Full scan runs in 12 chains, chain N from ``scan_in[N]`` to ``scan_out[N]``. Chains 0 to 4, 10 and 11 hold 965 flops and chains 5 to 9 hold 966 each (11,585 in all), reordered by clock leaf after the clock tree. Chain 3 passes into the ring clock's flops and back through two lockup latches (``scan_lockup_0`` and ``scan_lockup_1``), each open while the launching clock is low, so shift works with both clocks in phase.
+Full scan runs in 12 chains, chain N from ``scan_in[N]`` to ``scan_out[N]``. Chains 8 and 9 hold 967 flops and the others 966 each (11,594 in all, layout-10), reordered by clock leaf after the clock tree. Chain 3 passes into the ring clock's flops and back through two lockup latches (``scan_lockup_0`` and ``scan_lockup_1``), each open while the launching clock is low, so shift works with both clocks in phase.
 
 Each flop's SI takes the previous flop's QN, so the chains invert along their length. ``hollyhock_kf_scan_chains.txt`` gives, for each chain, a header line (chain, scan-in port, scan-out port, flop count, polarity at the scan-out port) and then every flop and latch in shift order with its polarity, which is ``true`` where the cell's input carries the bit as it entered at ``scan_in`` and ``inverted`` otherwise. Names are those of the DEF. ``make views`` traces the chains on the final database from each ``scan_in`` port through SI and QN, hold buffers and lockup latches, and fails if a chain branches, breaks or leaves a scan flop out.
 
@@ -249,21 +249,21 @@ What the models and GDS leave out
        - TT, ps
        - FF, ps
      * - stream inputs
-       - 26.4 to 40.2
-       - 20.4 to 30.4
-       - 17.2 to 25.2
+       - 26.6 to 40.3
+       - 20.7 to 30.5
+       - 17.5 to 26.4
      * - stream outputs
-       - 6.0 to 9.8
-       - 4.3 to 6.8
-       - 3.2 to 5.1
+       - 6.6 to 9.4
+       - 4.6 to 6.6
+       - 3.6 to 5.1
      * - ring inputs
-       - 32.8 to 36.8
-       - 24.7 to 27.3
-       - 20.4 to 22.1
+       - 31.9 to 34.7
+       - 24.1 to 25.9
+       - 19.8 to 21.2
      * - ring outputs
-       - 6.9 to 10.4
-       - 5.1 to 7.0
-       - 3.9 to 5.0
+       - 5.8 to 9.8
+       - 4.2 to 6.5
+       - 3.3 to 4.6
 
   Slack read from the models is higher by that much. The SoC's analysis must add its own derate on the block's arcs or keep that margin.
 - The models hold functional-mode arcs only. Shift mode is timed at 10 ns on the block's own database.
@@ -281,9 +281,11 @@ Integration check
 - every Liberty file's pins against the LEF,
 - every stream and ring port at SS against its budget, with ``core_clk`` at 889 ps, 27 ps setup uncertainty and 5 fF on every output.
 
-The neighbouring registers are taken to be clocked within the macro's own clock tree paths: inputs are launched at the late end and outputs captured at the early end, which is more severe than the block's own reference at the mean. It prints a PASS or FAIL line per item and exits with an error on any failure. On layout-9 it passed all 20 items, with the worst port at +49.6 ps (``post_tready``). It was seen to fail on a LEF with ``meas_tdata[0]`` moved to the west edge and on a Liberty file with the setup arc of ``state_tvalid`` raised by 500 ps.
+The neighbouring registers are taken to be clocked within the macro's own clock tree paths: inputs are launched at the late end and outputs captured at the early end, which is more severe than the block's own reference at the mean. It prints a PASS or FAIL line per item and exits with an error on any failure. On layout-10 it passed all 20 items, with the worst port at +52.2 ps (``post_tready``). It was seen to fail on a LEF with ``meas_tdata[0]`` moved to the west edge and on a Liberty file with the setup arc of ``state_tvalid`` raised by 500 ps.
 
 Open items
 ----------
 
-No open item bears on integration. The one left open, a register inside the block with 26 sinks against the plan's 24, is described in the README.
+No open item bears on integration. The one left open, the rtl check's random runs, is a fault of the sign-off command and is described in the README.
+
+Pin positions within each edge's section follow the placement, so they moved between releases 1.1 and 1.2 (``meas_tdata[0]`` from x 66.732 to 78.252 um, for example). The SoC must take the LEF of the release it integrates.

@@ -193,7 +193,7 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - 0 (router, and deck in 50 of 247 windows)
      - 13,548 (60%)
      - signoff.rst
-   * - layout-9 (run of record)
+   * - layout-9 (release 1.1)
      - b96221b, scripts of b26b2cf (ECO slew margin), clean make signoff at 8 threads
      - GDS, ECO, views and sign-off
      - yes
@@ -203,4 +203,15 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - 0
      - 0 (router, and deck in 50 of 247 windows)
      - 13,562 (60%)
+     - signoff.rst, closure.rst
+   * - layout-10
+     - 3dd2d85 (no register for the zero fraction bits), scripts of 2493d1a, clean make signoff at 8 threads
+     - GDS, ECO, views and sign-off
+     - yes
+     - -16.1 (place, at post_tready), +26.8 (sign-off)
+     - -189.6 (place), 0
+     - +4.0 (sign-off, FF, both modes)
+     - 0
+     - 0 (router, and deck in 50 of 247 windows)
+     - 13,573 (60%)
      - signoff.rst, closure.rst

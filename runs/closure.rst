@@ -141,24 +141,42 @@ Synthesis now keeps registers whose D is constant (82 of them). On layout-7 one 
 
 The copy has the same next state, a constant, as every other tied register on its clock, so it can't be told from them. The check on layout-7's floorplan could not read the netlist (``Cannot add cell '\scan_in_tie'``), and on its placement it failed as on the final database. Register copies now leave out tied registers. On a trial of the place stage with that change, equiv passed 6 of 6 in 38 s (547 s before), and ``make fanout`` failed on that one register, 26 sinks against 24. It stays open under ``fanout`` in signoff/pending.
 
+Register fanout: the tied fraction bits
+---------------------------------------
+
+After two attempts (copying the register, then leaving tied registers uncopied) ``make fanout`` still failed on layouts 8 and 9::
+
+    FAIL u_update.u_recip.seed_fraction_low[2]: 26 sinks
+
+The register exists only because synthesis keeps every RTL register. ``kf_recip`` aligns its input to 16 bits, so with ``WIDTH`` 13 the fraction's three low bits are always zero, and ``seed_fraction_low[2:0]`` held constants behind flops that loaded every partial product of ``product_low``. The third attempt went to that cause in the RTL (3dd2d85): for an input narrower than 16 bits the seed stage registers only the fraction bits that can be non-zero, and the low bits are constants. The 27-bit instance in the predictor is unchanged. This is an RTL change after the freeze. It changes no function, since the removed flops only ever held zero, and the bench passed 16 of 16, coverage 3 of 3 and mutants 2 of 2 on it before the rebuild.
+
+=====================================  ========================  ========================
+``make fanout``, routed                 layout-9                  layout-10
+=====================================  ========================  ========================
+largest fanout                         26                        21
+registers over 24 sinks                1                         0
+register copies                        960 of 544 registers      972 of 548 registers
+setup at SS, sign-off                  +17.3 ps                  +26.8 ps
+=====================================  ========================  ========================
+
 Run of record
 -------------
 
-Layout-5 (signoff-D) carried the classes of the first sign-off misses through to sign-off and left the rtl check and clock skew open. Layout-9 (signoff-G, runs/signoff.rst) carries every fix above:
+Layout-5 (signoff-D) carried the classes of the first sign-off misses through to sign-off and left the rtl check and clock skew open. Layout-9 (signoff-G, runs/signoff.rst) carries every fix above, and layout-10 (signoff-H) adds the fanout fix:
 
-=============================  ===============================  ===============================  ===============================
-class                          signoff-C (layout-3)             signoff-D (layout-5)             signoff-G (layout-9)
-=============================  ===============================  ===============================  ===============================
-hold, shift                    -63.2 ps at SS, 349 endpoints    +4.1 ps worst over both modes    +4.1 ps worst over both modes
-scan-enable slew               189 pins over 320 ps             electrical 13 of 13              electrical 13 of 13
-clock pin slew, TT             101.6 ps on 9 pins               52.4 ps                          36.9 ps
-IR drop                        3.45% VDD, 3.44% VSS             1.40% VDD, 1.23% VSS             1.18% VDD, 1.33% VSS
-trunk rule, DRC                replaced by the ECO              0 markers in 50 windows          0 markers in 50 windows
-ECO routing                    DRT-1231 (layout-4)              0 markers                        0 markers
-rtl                            242 registers                    82 registers                     passes, 7 of 7
-clock skew, SS, every sink     not recorded here                110.9 ps                         54.7 ps
-port skew, SS                  not recorded here                54.6 ps on one register          22.4 ps
-setup, func, SS                +1.5 ps                          +22.2 ps                         +17.3 ps
-=============================  ===============================  ===============================  ===============================
+=============================  ===============================  ===============================  ===============================  ===============================
+class                          signoff-C (layout-3)             signoff-D (layout-5)             signoff-G (layout-9)             signoff-H (layout-10)
+=============================  ===============================  ===============================  ===============================  ===============================
+hold, shift                    -63.2 ps at SS, 349 endpoints    +4.1 ps worst over both modes    +4.1 ps worst over both modes    +4.0 ps worst over both modes
+scan-enable slew               189 pins over 320 ps             electrical 13 of 13              electrical 13 of 13              electrical 13 of 13
+clock pin slew, TT             101.6 ps on 9 pins               52.4 ps                          36.9 ps                          35.4 ps
+IR drop                        3.45% VDD, 3.44% VSS             1.40% VDD, 1.23% VSS             1.18% VDD, 1.33% VSS             1.26% VDD, 1.38% VSS
+trunk rule, DRC                replaced by the ECO              0 markers in 50 windows          0 markers in 50 windows          0 markers in 50 windows
+ECO routing                    DRT-1231 (layout-4)              0 markers                        0 markers                        0 markers
+rtl                            242 registers                    82 registers                     passes, 7 of 7                   random runs fail (tool row)
+clock skew, SS, every sink     not recorded here                110.9 ps                         54.7 ps                          52.7 ps
+port skew, SS                  not recorded here                54.6 ps on one register          22.4 ps                          24.6 ps
+setup, func, SS                +1.5 ps                          +22.2 ps                         +17.3 ps                         +26.8 ps
+=============================  ===============================  ===============================  ===============================  ===============================
 
-The synthesis change and the tied registers left one new miss, the fanout of ``u_update.u_recip.seed_fraction_low[2]`` (26 sinks against 24), which stays open.
+The synthesis change and the tied registers left one new miss on layout-9, the fanout of ``u_update.u_recip.seed_fraction_low[2]`` (26 sinks against 24). Layout-10 removes it at its cause (above) and passes ``make fanout`` with 21 sinks at most. Its rtl check failed again in the random runs behind register copies, which is the fault of the command that runs/signoff.rst (Signoff-H) describes.

@@ -1,7 +1,7 @@
 Own sign-off checks
 ===================
 
-The sign-off command does not trace scan chains, simulate in four states, count register fanout through buffers, or measure clock insertion at the SRAM pins. These scripts cover that. Each one prints a PASS or FAIL line per item and a count, exits with an error on any failure, and fails when it cannot run (a missing database, a compile error, an unknown value at an output). Each was seen to fail once on a bad input.
+The sign-off command does not trace scan chains, simulate in four states, count register fanout through buffers, or measure clock insertion at the SRAM pins. These scripts cover that, and ``make rtl_synth`` stands in for the rtl check's random runs, which fail on register copies (signoff/repro/rtl_random_copies). Each one prints a PASS or FAIL line per item and a count, exits with an error on any failure, and fails when it cannot run (a missing database, a compile error, an unknown value at an output). Each was seen to fail once on a bad input.
 
 .. list-table::
    :header-rows: 1
@@ -24,6 +24,9 @@ The sign-off command does not trace scan chains, simulate in four states, count 
    * - ``make reset_sim``
      - no unknown control output after reset, port closing edges
      - the RTL of 260d306 (three failures, below), the skid buffer with its ready reset removed, and ``meas_tready`` moved from the port reset to the leaf reset
+   * - ``make rtl_synth``
+     - the rtl check on the synthesized netlist, standing in for its random runs on the final database
+     - layout-10's synthesized netlist with one ``AND2x2`` turned into an ``OR2x2`` (``u_output_queue.out_data[60]`` differs)
 
 Scan shift
 ----------
@@ -44,3 +47,10 @@ On RTL 260d306 it first could not compile: Icarus rejected a generate loop whose
     FAIL state_tready known after core release: 1 samples, first at 1715.475 ns
 
 The posterior head register had no reset on its sideband bits, and ``port_done`` in ``kf_sched`` had none either, so ``state_tready`` was unknown for one cycle at the first frame start. Both got a reset in 820b5a5, and the bench now passes 13 of 13. ``post_tdata`` stays unknown until the first posterior and ``ring_out_data`` until the first ring word, which the interface allows.
+
+RTL check on the synthesized netlist
+------------------------------------
+
+``make rtl_synth`` writes a database of the synthesized netlist as it is (``flow/synth_db.tcl``) and runs ``signoff run --only rtl`` on it with ``-D flow=`` naming that folder. It passes only on ``PASS  rtl``. The synthesized netlist has no register copies and no scan, so the check's random runs do not meet the fault that they show on the final database, and the equiv check of the whole run proves the final netlist equal to this one. On layout-10's netlist it passed 7 of 7 in 494 s, with 6 of 32,947 points on random runs and no difference. With one gate changed it failed::
+
+    fail registers: 1 of 10564 registers' next states differ from the RTL: u_output_queue.out_data[60]

@@ -128,11 +128,23 @@ Layout-8 is ``make signoff`` at 8 threads from a fresh clone of 5c46a7c: layout-
 
 The ECO routes every net again, and its ``repair_design`` had found no slew over the limit on the final SPEF. It now repairs with a 5% margin. ``views/`` held layout-5's views. Of the project's checks, ``make fanout`` failed on the one tied register that is no longer copied (26 sinks against 24), and the others passed.
 
-Signoff-G: layout-9, the run of record
---------------------------------------
+Signoff-G: layout-9
+-------------------
 
 Layout-9 is ``make signoff`` at 8 threads from a fresh clone of b26b2cf into an empty build folder under ``/var/cache``, with no stage run by hand. It differs from layout-8 only in the ECO, whose ``repair_design`` now keeps slews 5% under their limit (``Found 1 slew violations``, 2 buffers). Its ``signoff run`` ended in ``SIGNOFF FAIL hollyhock_kf (not signed off): 28 passed; failed: rebuilt``, since ``views/`` still held layout-5's views, and wrote ``runs/signoff.csv``. Every other check passed: setup +17.3 ps (func, SS), hold +4.1 ps (FF, both modes), electrical 13 of 13, clocks 16 of 16 (port skew 22.4 ps at SS), rtl 7 of 7 (102 points resting on random runs, no difference), equiv 6 of 6, IR 1.18% VDD and 1.33% VSS, DRC clean in the 50 windows drawn, LVS clean, gatesim 24 of 24, mutants 27 of 30 and 18 of 20.
 
 Of the project's checks, ``make check`` passed 27 of 27, ``make clock_report`` read core_clk at 239.7 to 294.4 ps at SS (skew 54.7 ps), ``make vt_share`` 14.8% SLVT, ``make scan_sim`` 13 of 13 and ``make reset_sim`` 13 of 13. ``make fanout`` failed on the one tied register (26 sinks against 24), which is listed in signoff/pending.
 
 The release run, ``signoff run signoff/hollyhock_kf.toml --release`` on layout-9's build at 2950d73 with this run's views committed, ended in ``SIGNOFF PASS hollyhock_kf: 30 passed; not applicable: frozen, antenna, levels, faults``. Its record check compared the run's figures with ``runs/signoff.csv`` (19 of 19 within 2%).
+
+Signoff-H: layout-10
+--------------------
+
+Layout-10 is ``make signoff`` at 8 threads from a fresh clone of 2493d1a into an empty build folder. Its RTL differs from layout-9's only in ``kf_recip``, which no longer registers the fraction bits that a 13-bit input leaves at zero (runs/closure.rst, Register fanout). Its ``signoff run`` ended in ``SIGNOFF FAIL hollyhock_kf (not signed off): 27 passed; failed: rtl, rebuilt``. ``rebuilt`` failed because ``views/`` held layout-9's views, whose pins sit elsewhere along their edges. The rtl check failed its random item::
+
+    fail random: 39 differences from the RTL in 64 random runs of 20000 cycles: u_predict.u_recip.seed_entry[27] in cycle 5, ...
+    note: not a full proof: 99 of 36444 compare points rest on 20000 random cycles (u_predict.partial[101], ...)
+
+The seed entries read ``g_normalize_stage.index_register``, which sits on the seed stage's gated clock and has 77 copies in the final netlist (72 on layout-9, whose random runs read no difference). It is the fault that signoff/repro/rtl_random_copies shows on a small design: the random runs start a copy apart from its original, while the proof and the equiv check take them as equal. We ran the repro again on signoff 1.6d after layout-10, and it still gives rtl PASS without the copies, FAIL with them (31 differences in cycle 0) and equiv PASS. The row ``hollyhock_kf:rtl:random`` in signoff/pending is a 'tool:' row again. ``make rtl_synth`` stands in: the rtl check on a database of the synthesized netlist, which has no copies, passed 7 of 7 (6 points on random runs, no difference). The equiv check proves the final netlist equal to that netlist, and gatesim passes on the final netlist from three random starts and from all ones.
+
+Every other check passed: setup +26.8 ps (func, SS), hold +4.0 ps (FF, both modes), electrical 13 of 13, clocks 16 of 16 (port skew 24.6 ps at SS), equiv, IR 1.26% VDD and 1.38% VSS, DRC clean in the 50 windows drawn, LVS clean, gatesim 24 of 24, mutants 27 of 30 and 18 of 20, coverage 99.5% of lines and 98.8% of branches. Of the project's checks, ``make check`` passed 27 of 27, ``make fanout`` read 21 sinks at most (972 copies of 548 registers), ``make clock_report`` read core_clk at 240.6 to 293.3 ps at SS (skew 52.7 ps), ``make vt_share`` 15.4% SLVT, ``make scan_sim`` 13 of 13, ``make reset_sim`` 13 of 13, and the integration check passed 20 of 20.
