@@ -215,3 +215,14 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - 0 (router, and deck in 50 of 247 windows)
      - 13,573 (60%)
      - signoff.rst, closure.rst
+   * - layout-11 (run of record)
+     - 3dd2d85, scripts of d941536 (rtl_synth step), clean make signoff at 8 threads
+     - GDS, ECO, views and sign-off; byte-identical database to layout-10
+     - yes
+     - -16.1 (place, at post_tready), +26.8 (sign-off)
+     - -189.6 (place), 0
+     - +4.0 (sign-off, FF, both modes)
+     - 0
+     - 0 (router, and deck in 50 of 247 windows)
+     - 13,573 (60%)
+     - signoff.rst

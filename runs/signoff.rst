@@ -148,3 +148,8 @@ Layout-10 is ``make signoff`` at 8 threads from a fresh clone of 2493d1a into an
 The seed entries read ``g_normalize_stage.index_register``, which sits on the seed stage's gated clock and has 77 copies in the final netlist (72 on layout-9, whose random runs read no difference). It is the fault that signoff/repro/rtl_random_copies shows on a small design: the random runs start a copy apart from its original, while the proof and the equiv check take them as equal. We ran the repro again on signoff 1.6d after layout-10, and it still gives rtl PASS without the copies, FAIL with them (31 differences in cycle 0) and equiv PASS. The row ``hollyhock_kf:rtl:random`` in signoff/pending is a 'tool:' row again. ``make rtl_synth`` stands in: the rtl check on a database of the synthesized netlist, which has no copies, passed 7 of 7 (6 points on random runs, no difference). The equiv check proves the final netlist equal to that netlist, and gatesim passes on the final netlist from three random starts and from all ones.
 
 Every other check passed: setup +26.8 ps (func, SS), hold +4.0 ps (FF, both modes), electrical 13 of 13, clocks 16 of 16 (port skew 24.6 ps at SS), equiv, IR 1.26% VDD and 1.38% VSS, DRC clean in the 50 windows drawn, LVS clean, gatesim 24 of 24, mutants 27 of 30 and 18 of 20, coverage 99.5% of lines and 98.8% of branches. Of the project's checks, ``make check`` passed 27 of 27, ``make fanout`` read 21 sinks at most (972 copies of 548 registers), ``make clock_report`` read core_clk at 240.6 to 293.3 ps at SS (skew 52.7 ps), ``make vt_share`` 15.4% SLVT, ``make scan_sim`` 13 of 13, ``make reset_sim`` 13 of 13, and the integration check passed 20 of 20.
+
+Signoff-I: layout-11, the run of record
+---------------------------------------
+
+Layout-11 is ``make signoff`` at 8 threads from a fresh clone of d941536, which holds layout-10's views, the 'tool:' row for the rtl check's random runs and ``make rtl_synth``. No stage input differs from layout-10's, and the build repeated it exactly: the synthesized netlist, the placed database and the final database and DEF are byte-identical, the SPEF differs only in its date line and the GDS only in its library and structure dates. Its ``signoff run`` ended in ``SIGNOFF OPEN hollyhock_kf (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, levels, faults, record``. ``rebuilt`` passed 4 of 4 against layout-10's committed views, and the rtl check's random item failed as on layout-10 (39 differences, ``u_predict.u_recip.seed_entry[27]`` in cycle 5), now open under its 'tool:' row. Every figure equals signoff-H's, and ``runs/signoff.csv`` was rewritten unchanged. All ten project steps passed, ``make rtl_synth`` included.
