@@ -1,6 +1,19 @@
 Hollyhock-KF releases
 =====================
 
+Release 1.2
+-----------
+
+Release 1.2 of ``hollyhock_kf`` is the build of commit d941536, run layout-11, with its views committed at 0bb5fa8 and its manifest and record at 72b3800. The block is not signed off. Its ``signoff run`` (signoff-I) ends in SIGNOFF OPEN, with 28 checks passing and the rtl check open under a 'tool:' row, and the release run ends in SIGNOFF FAIL (29 passed; failed: rtl), since a release admits no open item. Every target of the plan, both job targets included, is met.
+
+- ``make signoff`` at 8 threads from a fresh clone of d941536 into an empty build folder, with no stage run by hand. Its ``signoff run`` is signoff-I.
+- ``signoff run signoff/hollyhock_kf.toml --release`` on that build at 72b3800.
+- Layout-10 (signoff-H) built the same database from 2493d1a, whose stage inputs are the same, and gave the views committed in ``views/`` and ``runs/signoff.csv``.
+
+Against release 1.1, ``kf_recip`` no longer registers the fraction bits that a 13-bit input leaves at zero (3dd2d85), so no register output reaches more than 21 sinks and both job targets are met. Setup is met by 26.8 ps at SS and hold by 4.0 ps at FF over both modes, with extracted parasitics, 5% OCV and the specified uncertainty. Pins moved along their edges with the new placement, so the LEF differs from release 1.1's.
+
+Open: the rtl check's random runs report differences behind register copies on a gated clock, a fault of the command that signoff/repro/rtl_random_copies reproduces. ``make rtl_synth`` stands in (README, Closed and open). Layout-9, the build of release 1.1, had 72 copies of the same register, and its random runs read no difference there. The delivered views are as listed for release 1.0 below, from this build.
+
 Release 1.1
 -----------
 

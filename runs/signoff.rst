@@ -153,3 +153,5 @@ Signoff-I: layout-11, the run of record
 ---------------------------------------
 
 Layout-11 is ``make signoff`` at 8 threads from a fresh clone of d941536, which holds layout-10's views, the 'tool:' row for the rtl check's random runs and ``make rtl_synth``. No stage input differs from layout-10's, and the build repeated it exactly: the synthesized netlist, the placed database and the final database and DEF are byte-identical, the SPEF differs only in its date line and the GDS only in its library and structure dates. Its ``signoff run`` ended in ``SIGNOFF OPEN hollyhock_kf (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, levels, faults, record``. ``rebuilt`` passed 4 of 4 against layout-10's committed views, and the rtl check's random item failed as on layout-10 (39 differences, ``u_predict.u_recip.seed_entry[27]`` in cycle 5), now open under its 'tool:' row. Every figure equals signoff-H's, and ``runs/signoff.csv`` was rewritten unchanged. All ten project steps passed, ``make rtl_synth`` included.
+
+The release run, ``signoff run signoff/hollyhock_kf.toml --release`` on layout-11's build at 72b3800, ended in ``SIGNOFF FAIL hollyhock_kf (not signed off): 29 passed; failed: rtl; not applicable: frozen, antenna, levels, faults``. The rtl item is the same random-run failure, which a release run counts as failed although it is listed. Its record check compared the run's figures with ``runs/signoff.csv`` (19 of 19 within 2%).
