@@ -35,8 +35,8 @@ CTS_INPUTS       = flow/cts.tcl flow/cts_shift.tcl flow/scan_restitch.tcl flow/c
                    flow/stage.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/place.odb
 GRT_INPUTS       = flow/global_route.tcl flow/libraries.tcl flow/stage.tcl constraints/func.sdc $(FLOW_DIR)/cts.odb
 DRT_INPUTS       = flow/detail_route.tcl $(FLOW_DIR)/grt.odb
-FINAL_INPUTS     = flow/final.tcl flow/final_timing.tcl flow/libraries.tcl flow/stage.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/route.odb
-ECO_INPUTS       = flow/eco_shift_list.tcl flow/eco.tcl flow/detail_route.tcl flow/final.tcl flow/final_timing.tcl flow/libraries.tcl flow/stage.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/final.hash
+FINAL_INPUTS     = flow/final.tcl flow/fixed_dates.py flow/final_timing.tcl flow/libraries.tcl flow/stage.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/route.odb
+ECO_INPUTS       = flow/eco_shift_list.tcl flow/fixed_dates.py flow/eco.tcl flow/detail_route.tcl flow/final.tcl flow/final_timing.tcl flow/libraries.tcl flow/stage.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/final.hash
 PLACE_INPUTS     = flow/place.tcl flow/clone_registers.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/channel_fill.tcl flow/pins.tcl flow/libraries.tcl flow/stage.tcl constraints/func.sdc $(FLOW_DIR)/pdn.odb
 
 # A stage runs again only when the hash of its inputs, settings included, differs from the one it last finished with.
@@ -106,7 +106,9 @@ FINAL_VIEWS = \
   GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=hollyhock_kf -rd in_def=$(FLOW_PATH)/6_final.def \
     -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(FLOW_PATH)/6_final.gds \
     -rd tech_file=$(FLOW_PATH)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
-    2>&1 | tee $(FLOW_DIR)/logs/$(1)_gds.log
+    2>&1 | tee $(FLOW_DIR)/logs/$(1)_gds.log; \
+  $(PYTHON_EXE) flow/fixed_dates.py --gds $(FLOW_DIR)/6_final.gds --spef $(FLOW_DIR)/6_final.spef \
+    2>&1 | tee -a $(FLOW_DIR)/logs/$(1)_gds.log
 
 final: detail_route
 	$(call stage,final,$(FINAL_INPUTS),$(VT_FLAVOURS),$(FLOW_DIR)/6_final.odb,$(call FINAL_VIEWS,final))
@@ -182,6 +184,7 @@ views:
 	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)/logs
 	VIEW_KIND=layout $(VIEW_RUN) 2>&1 | tee $(VIEW_DIR)/logs/layout.log
+	$(PYTHON_EXE) flow/fixed_dates.py --spef $(VIEW_DIR)/hollyhock_kf.spef 2>&1 | tee -a $(VIEW_DIR)/logs/layout.log
 	for mode in $(VIEW_MODES); do \
 	  VIEW_KIND=constraints VIEW_MODE=$$mode VIEW_CORNER=ss $(VIEW_RUN) 2>&1 | tee $(VIEW_DIR)/logs/constraints_$$mode.log; \
 	done
@@ -189,7 +192,7 @@ views:
 	  VIEW_KIND=timing VIEW_CORNER=$$corner $(VIEW_RUN) 2>&1 | tee $(VIEW_DIR)/logs/timing_$$corner.log; \
 	done
 	$(PYTHON_EXE) flow/view_manifest.py --design hollyhock_kf --gds $(FLOW_DIR)/6_final.gds --views $(VIEW_DIR) \
-	  --output views/MANIFEST
+	  --output $(VIEW_DIR)/MANIFEST
 	$(VIEW_CHECK)
 
 # Pins and edges against the final DEF, Liberty against the LEF, and port budgets at SS, in a session of its own

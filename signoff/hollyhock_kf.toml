@@ -64,3 +64,7 @@ built = "$flow/views/hollyhock_kf.lef"
 [[rebuilt]]
 committed = "views/hollyhock_kf_*.lib"
 built = "$flow/views/hollyhock_kf_*.lib"
+
+[[rebuilt]]
+committed = "views/MANIFEST"
+built = "$flow/views/MANIFEST"
