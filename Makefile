@@ -29,7 +29,7 @@ OPENROAD_RUN = FLOW_DIR=$(FLOW_PATH) SYNTH_DIR=$(SYNTH_DIR) NUM_CORES=$(NUM_CORE
 
 # STAGE INPUTS
 SYNTH_INPUTS     = $(RTL_FILES) flow/config.mk flow/synth.tcl constraints/func.sdc
-FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl $(SYNTH_DIR)/1_2_yosys.v
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl flow/pin_plan.tsv $(SYNTH_DIR)/1_2_yosys.v
 PDN_INPUTS       = flow/pdn.tcl $(FLOW_DIR)/floorplan.odb
 CTS_INPUTS       = flow/cts.tcl flow/cts_shift.tcl flow/scan_restitch.tcl flow/clock_report.tcl flow/channel_fill.tcl flow/libraries.tcl \
                    flow/stage.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/place.odb
@@ -37,7 +37,7 @@ GRT_INPUTS       = flow/global_route.tcl flow/libraries.tcl flow/stage.tcl const
 DRT_INPUTS       = flow/detail_route.tcl $(FLOW_DIR)/grt.odb
 FINAL_INPUTS     = flow/final.tcl flow/final_timing.tcl flow/libraries.tcl flow/stage.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/route.odb
 ECO_INPUTS       = flow/eco_shift_list.tcl flow/eco.tcl flow/detail_route.tcl flow/final.tcl flow/final_timing.tcl flow/libraries.tcl flow/stage.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/final.hash
-PLACE_INPUTS     = flow/place.tcl flow/clone_registers.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/channel_fill.tcl flow/pins.tcl flow/libraries.tcl flow/stage.tcl constraints/func.sdc $(FLOW_DIR)/pdn.odb
+PLACE_INPUTS     = flow/place.tcl flow/clone_registers.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/channel_fill.tcl flow/libraries.tcl flow/stage.tcl constraints/func.sdc $(FLOW_DIR)/pdn.odb
 
 # A stage runs again only when the hash of its inputs, settings included, differs from the one it last finished with.
 # $(1) stage, $(2) input files, $(3) settings, $(4) output, $(5) command

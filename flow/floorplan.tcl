@@ -108,9 +108,6 @@ for {set pair 0} {$pair < 4} {incr pair} {
 }
 
 # PINS
-# Cells are not placed yet, so this first placement only puts each pin on its edge. The placement stage
-# places the pins again once the cells are spread.
 source [file dirname [info script]]/pins.tcl
-place_block_pins
 
 write_db $::env(FLOW_DIR)/floorplan.odb
