@@ -11,11 +11,7 @@ remove_buffers
 buffer_ports
 
 # GLOBAL PLACEMENT
-# A first pass without the pins spreads the cells, the pins are then placed again next to their logic,
-# and the full pass places everything against them.
-source [file dirname [info script]]/pins.tcl
-global_placement -skip_io -density 0.60
-place_block_pins
+# The pins are fixed at the floorplan, so one pass places the cells against them.
 global_placement -timing_driven -routability_driven -density 0.60
 
 # REGISTER COPIES
@@ -24,9 +20,9 @@ global_placement -timing_driven -routability_driven -density 0.60
 source [file dirname [info script]]/clone_registers.tcl
 
 # SCAN CHAINS
-# Chains are stitched on the final global placement, so scan nets play no part in it. Stitched after
-# the first pass instead, they held the cells to that pass's arrangement and pulled the blocks away
-# from their pins. Lockup latches and scan-out buffers start on the flop before them.
+# Chains are stitched on the global placement, so scan nets play no part in it. Chains stitched before it
+# held the cells to an earlier arrangement and pulled the blocks away from their pins. Lockup latches and
+# scan-out buffers start on the flop before them.
 source [file dirname [info script]]/scan_stitch.tcl
 
 # SCAN ENABLE TREE
