@@ -170,6 +170,44 @@ set signal_pins [llength [lsearch -all -not -regexp -index 1 [dict values $def_p
 judge [expr {$matched == $signal_pins}] "$matched of $signal_pins signal pins equal the DEF in direction, layer, shape and edge\
   ([join [lmap {key count} $edge_counts {format "%s %d" $key $count}] {, }])"
 
+# PIN PLAN
+# The SoC is placed against the pins of release 1.2, so every signal pin of the LEF must equal its row of the
+# plan in edge, layer and rectangle.
+set plan [dict create]
+set file [open [file dirname [info script]]/pin_plan.tsv r]
+while {[gets $file line] >= 0} {
+  if {[string match "#*" $line] || [string match "port\t*" $line] || [string trim $line] eq ""} continue
+  lassign [split $line "\t"] name edge layer x y width height
+  set rect [lmap value [list [expr {$x - $width / 2}] [expr {$y - $height / 2}] [expr {$x + $width / 2}] \
+    [expr {$y + $height / 2}]] {expr {round($value * $def_units)}}]
+  dict set plan $name [list $edge $layer {*}$rect]
+}
+close $file
+
+set planned 0
+set lef_signals 0
+dict for {name lef_pin} $lef_pins {
+  lassign $lef_pin - use shapes
+  if {$use in {POWER GROUND}} continue
+  incr lef_signals
+  if {![dict exists $plan $name]} {
+    judge 0 "pin $name of the LEF is not in the pin plan"
+    continue
+  }
+  set built [list [edge_of $shapes] {*}[lindex $shapes 0]]
+  set expected [dict get $plan $name]
+  if {[llength $shapes] != 1 || $built ne $expected} {
+    judge 0 "pin $name: LEF [edge_of $shapes] [join $shapes {, }], plan $expected"
+  } else {
+    incr planned
+  }
+}
+foreach name [dict keys $plan] {
+  if {![dict exists $lef_pins $name]} { judge 0 "pin $name of the pin plan is missing from the LEF" }
+}
+judge [expr {$planned == $lef_signals && $planned == [dict size $plan]}] \
+  "$planned of $lef_signals signal pins equal the pin plan ([dict size $plan] rows) in edge, layer and rectangle"
+
 # SUPPLY PINS
 foreach {name use} {VDD POWER VSS GROUND} {
   if {![dict exists $lef_pins $name] || ![dict exists $def_pins $name]} {
