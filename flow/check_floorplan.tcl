@@ -270,6 +270,39 @@ if {[dict exists $misplaced other]} {
   check "pins other" 0 [first_names [dict get $misplaced other]]
 }
 
+# Every signal pin against its row of the pin plan, in layer and rectangle
+set plan [dict create]
+set file [open $flow_dir/pin_plan.tsv]
+foreach line [split [read $file] "\n"] {
+  if {[string match "#*" $line] || [string match "port\t*" $line] || [string trim $line] eq ""} continue
+  lassign [split $line "\t"] name edge layer x y pin_width pin_height
+  set rect [lmap value [list [expr {$x - $pin_width / 2}] [expr {$y - $pin_height / 2}] [expr {$x + $pin_width / 2}] \
+    [expr {$y + $pin_height / 2}]] {ord::microns_to_dbu $value}]
+  dict set plan $name [list $edge $layer {*}$rect]
+}
+close $file
+set differing {}
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  incr signal_ports
+  set name [$bterm getName]
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {![dict exists $plan $name]} {
+    lappend differing "$name not in the plan"
+  } elseif {[llength $boxes] != 1 || [list [pin_edge [$bterm getBBox]] {*}[lindex $boxes 0]] ne [dict get $plan $name]} {
+    lappend differing "$name at [join $boxes {, }]"
+  }
+}
+check "pins plan" [expr {[llength $differing] == 0 && $signal_ports == [dict size $plan]}] \
+  [expr {[llength $differing] ? "[llength $differing] of $signal_ports differ from pin_plan.tsv: [first_names $differing]" : \
+    "$signal_ports signal pins equal pin_plan.tsv ([dict size $plan] rows) in edge, layer and rectangle"}]
+
 # ROUTING LAYERS
 # Every set_routing_layers in the flow keeps signals and clocks within M1 to M7. The stage session takes its clock
 # range from open_stage's -clock_layers, so that option's default and every value passed to it are read too.
