@@ -226,3 +226,14 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - 0 (router, and deck in 50 of 247 windows)
      - 13,573 (60%)
      - signoff.rst
+   * - place-pins
+     - 3dd2d85 (layout-11's synthesis), signal pins fixed from the pin plan, one global pass, 4 threads
+     - placement
+     - yes
+     - -39.7 (at scan_out[10]), functional paths +9.5 or better
+     - -47.6
+     -
+     -
+     -
+     - 12,772 (57%)
+     - pins.rst
