@@ -39,6 +39,8 @@ Outline and pins
 
 The die is 186.624 x 127.44 um with its origin at the lower left corner. The core sits one placement step inside it on each side (183.17 x 123.12 um). The LEF obstructs M1 to M8 over the whole die, and M9 carries only the supply pins. Signal pins are 0.084 um deep and 0.024 um wide, on M4 on the west and east edges and on M5 on the north edge. No pin is on the south edge.
 
+Every signal pin stays where release 1.2 put it, so the SoC can keep the placement it made against that LEF. The floorplan stage fixes each pin from ``flow/pin_plan.tsv``, which ``flow/pin_plan.py`` generates from release 1.2's LEF (commit 63d61a5) and which is not edited by hand. The stage stops if the netlist's ports and the table's rows differ, and the integration check fails on any LEF pin that differs from its row in edge, layer or rectangle. The supply pins are made by the grid stage and are not in the table.
+
 Positions are pin centres in um from the die's origin, y on the west and east edges and x on the north edge.
 
 .. list-table::
@@ -101,7 +103,7 @@ Positions are pin centres in um from the die's origin, y on the west and east ed
      - ``ring_rst_n``
      - 89.292
 
-The exact shape of every pin is in the LEF, and the integration check holds it to the final DEF.
+The exact shape of every pin is in the LEF, and the integration check holds it to the final DEF and to the pin plan.
 
 Supply
 ------
@@ -277,15 +279,16 @@ Integration check
 ``make views`` ends with ``make check_views``, which runs ``flow/check_views.tcl`` in a fresh OpenROAD session. It reads the kit's tech LEF, the block LEF and the Liberty of every corner (no cell LEF is needed, since the wrapper holds the macro alone), and writes a wrapper netlist that instantiates the macro. It then checks:
 
 - the LEF size against the final DEF's die, and every pin's direction, layer, shape and edge against the final DEF,
+- every signal pin's edge, layer and rectangle against the pin plan,
 - VDD and VSS as M9 pins equal to the DEF's, obstructions over the whole die on M1 to M7, and none on M9,
 - every Liberty file's pins against the LEF,
 - every stream and ring port at SS against its budget, with ``core_clk`` at 889 ps, 27 ps setup uncertainty and 5 fF on every output.
 
-The neighbouring registers are taken to be clocked within the macro's own clock tree paths: inputs are launched at the late end and outputs captured at the early end, which is more severe than the block's own reference at the mean. It prints a PASS or FAIL line per item and exits with an error on any failure. On layout-10 it passed all 20 items, with the worst port at +52.2 ps (``post_tready``). It was seen to fail on a LEF with ``meas_tdata[0]`` moved to the west edge and on a Liberty file with the setup arc of ``state_tvalid`` raised by 500 ps.
+The neighbouring registers are taken to be clocked within the macro's own clock tree paths: inputs are launched at the late end and outputs captured at the early end, which is more severe than the block's own reference at the mean. It prints a PASS or FAIL line per item and exits with an error on any failure. On layout-10 it passed all 20 items, with the worst port at +52.2 ps (``post_tready``). It was seen to fail on a LEF with ``meas_tdata[0]`` moved to the west edge and on a Liberty file with the setup arc of ``state_tvalid`` raised by 500 ps. With the pin plan added, it passes 21 of 21 items on release 1.2's views and fails on a LEF with ``meas_tdata[0]`` moved by one track, also when the DEF is moved with it.
 
 Open items
 ----------
 
 No open item bears on integration. The one left open, the rtl check's random runs, is a fault of the sign-off command and is described in the README.
 
-Pin positions within each edge's section follow the placement, so they moved between releases 1.1 and 1.2 (``meas_tdata[0]`` from x 66.732 to 78.252 um, for example). The SoC must take the LEF of the release it integrates.
+Pin positions moved between releases 1.1 and 1.2, when they still followed the placement (``meas_tdata[0]`` from x 66.732 to 78.252 um, for example). From release 1.3 on they are fixed at release 1.2's positions (Outline and pins).

@@ -44,6 +44,7 @@ Closed:
 - Every class of the first sign-off misses (shift hold, scan-in hold buffers, scan-enable slew, clock pin slew, IR drop, the trunk rule, ECO routing), the misses of release 1.0 (clock skew, and the rtl check's unpaired registers) and release 1.1's register fanout miss. The fanout miss was closed at its cause in the RTL after two flow attempts: `kf_recip` no longer registers the fraction bits that a 13-bit input leaves at zero (3dd2d85). runs/closure.rst has the cause, fix and figures of each.
 - Hand-off views from the final database (`make views`), with the integration check passing 20 of 20, and the LEF and Liberty committed in `views/`.
 - Own sign-off scripts, each seen failing once (runs/own_checks.rst): floorplan and scan targets, register fanout, SLVT share, insertion and skew over every sink, scan shift through every chain, four-state reset, and the rtl check on the synthesized netlist. All pass in the run of record.
+- Signal pins are fixed at release 1.2's positions from a table generated from that release's LEF (`flow/pin_plan.tsv`), so they no longer move with the netlist. The floorplan stage, `make check` and the integration check each hold the pins to it (runs/pins.rst).
 - The stage scripts share one session set-up, timing report, supply check and cell count (`flow/stage.tcl`).
 
 Open (in `signoff/pending`, with its figure):
@@ -52,7 +53,6 @@ Open (in `signoff/pending`, with its figure):
 
 Weaknesses seen and left:
 
-- Pin positions within each edge's section follow the placement, so they move when the netlist changes (release 1.1 and 1.2 differ). The SoC must take the LEF of the release it integrates.
 - Hold at the stream inputs is met in sign-off behind the BUFx2 driver that the constraints give. In the FF model session without a driver the worst hold slack is +3.8 ps on layout-10 and was -3.6 ps on layout-9, so the SoC's paths into those inputs must be no faster than one BUFx2 stage (doc/integration.rst).
 - `duplicates` still lists repeated shapes in the frozen RTL and in the benches' port maps, and one in the flow (`cts.tcl` and `scan_enable_tree.tcl` walk their sink pins in the same shape over different nets). They were left as they are.
 
