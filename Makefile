@@ -216,6 +216,18 @@ rtl_synth:
 	  | tee $(RTL_SYNTH_DIR)/signoff.log
 	grep -q '^PASS  rtl ' $(RTL_SYNTH_DIR)/signoff.log
 
+# IDLE REGISTERS
+# Flops of the synthesized netlist whose D is constant or whose output reaches nothing. Any that is not in
+# scripts/idle_registers.keep fails the check.
+IDLE_NETLIST ?= $(FLOW_DIR)/1_synth.v
+IDLE_DIR     ?= build/idle_registers
+
+.PHONY: idle_registers
+
+idle_registers:
+	python3 scripts/idle_registers.py --netlist $(IDLE_NETLIST) --keep scripts/idle_registers.keep --work $(IDLE_DIR) \
+	  | tee $(IDLE_DIR).log
+
 # SIMULATION CHECKS
 SIM_DIR ?= build/simchecks
 SCAN_DB ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.odb) $(FLOW_DIR)/place.odb)
