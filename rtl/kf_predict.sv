@@ -284,10 +284,6 @@ module kf_predict #(
 
   // STAGES 5 TO 10: RECIPROCAL OF W
   // W registers at stage 4, and the six-stage reciprocal registers its result at stage 10.
-  /* verilator lint_off UNUSEDSIGNAL */
-  // The stage valids above carry the reset, so the reciprocal's own valid is left unused.
-  logic        recip_valid;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [16:0] recip_mantissa;
   logic [4:0]  recip_exponent;
 
@@ -299,7 +295,6 @@ module kf_predict #(
     .advance      (advance),
     .in_valid     (valid[4]),
     .in_value     (row_sum[3][26:0]),
-    .out_valid    (recip_valid),
     .out_mantissa (recip_mantissa),
     .out_exponent (recip_exponent)
   );

@@ -1,13 +1,13 @@
 // Pipelined reciprocal from a seed table and one Newton step.
 module kf_recip #(
-  parameter int WIDTH = 27
+  parameter int WIDTH    = 27,
+  parameter bit EXPONENT = 1'b1  // 0 when the instance reads no exponent
 ) (
   input  logic             clk,
   input  logic             test_enable,
   input  logic             advance,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_value,
-  output logic             out_valid,
   output logic [16:0]      out_mantissa,
   output logic [4:0]       out_exponent
 );
@@ -24,8 +24,11 @@ module kf_recip #(
   // and 128 for every m. The table holds the part of 2**31 + 2**15 + 127 * 2**16 - m * y0 that
   // depends on i alone, modulo 2**24, so that delta + 127 = (offset[i] - m_lo * y0) mod 2**24,
   // shifted right by 16, is an unsigned byte.
-  function automatic logic [5119:0] lookup_table();
-    logic [5119:0] table_bits;
+  // Every seed lies within 2**15 and 2**16, and every offset has its low byte at zero and its top
+  // bit at one. The table keeps the 15 seed bits below the leading one and offset bits 22 to 8, so
+  // no register is built for a bit that never changes.
+  function automatic logic [3839:0] lookup_table();
+    logic [3839:0] table_bits;
     longint divisor;
     longint seed;
     longint high;
@@ -34,24 +37,25 @@ module kf_recip #(
       divisor = 257 + 2 * index;
       seed = (33554432 + divisor) / (2 * divisor);
       high = 128 + longint'(index);
-      table_bits[40 * index +: 16] = 16'(seed);
-      table_bits[40 * index + 16 +: 24] = 24'(longint'(32768 + 127 * 65536) - 256 * high * seed);
+      table_bits[30 * index +: 15] = 15'(seed);
+      table_bits[30 * index + 15 +: 15] = 15'((longint'(32768 + 127 * 65536) - 256 * high * seed) >> 8);
     end
     return table_bits;
   endfunction
 
-  localparam logic [5119:0] LOOKUP = lookup_table();  // {offset, seed} for each i
+  localparam logic [3839:0] LOOKUP = lookup_table();  // {offset[22:8], seed[14:0]} for each i
 
   // STAGE CONTROL
-  // The valids need no reset, because they flush after LATENCY advancing edges.
-  logic [LATENCY:0] valid;
+  // The valids need no reset, because they flush after LATENCY advancing edges. The parents count
+  // their own stages, so the last valid is not built.
+  logic [LATENCY-1:0] valid;
   logic [LATENCY:1] stage_clock;
 
   assign valid[0] = in_valid;
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      valid[LATENCY:1] <= valid[LATENCY-1:0];
+      valid[LATENCY-1:1] <= valid[LATENCY-2:0];
     end
   end
 
@@ -91,7 +95,7 @@ module kf_recip #(
   assign exponent = 5'(WIDTH - 1) - leading_zeros;
 
   // The table index feeds five table bits per copy when it comes from a register.
-  localparam int GROUPS = 8;
+  localparam int GROUPS = 6;
 
   logic [GROUPS-1:0][6:0] lookup_index;
   logic [7:0]             lookup_low;
@@ -124,20 +128,14 @@ module kf_recip #(
   end
 
   // SEED STAGE
-  logic [39:0] seed_entry;
+  logic [29:0] seed_entry;
   logic [15:0] seed_value;
-  logic [23:0] seed_offset;
   logic [7:0]  seed_fraction_low;
-  logic [4:0]  seed_exponent;
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_lookup
     always_ff @(posedge stage_clock[SEED_STAGE]) begin
-      seed_entry[5*group +: 5] <= LOOKUP[40 * lookup_index[group] + 5 * group +: 5];
+      seed_entry[5*group +: 5] <= LOOKUP[30 * lookup_index[group] + 5 * group +: 5];
     end
-  end
-
-  always_ff @(posedge stage_clock[SEED_STAGE]) begin
-    seed_exponent <= lookup_exponent;
   end
 
   // An input narrower than 16 bits leaves the fraction's low 16 - WIDTH bits at zero. They get
@@ -158,57 +156,53 @@ module kf_recip #(
     end
   end
 
-  assign seed_value = seed_entry[15:0];
-  assign seed_offset = seed_entry[39:16];
+  assign seed_value = {1'b1, seed_entry[14:0]};
 
   // NEWTON PRODUCT STAGE
   // m_lo * y0 as two nibble products, summed in the error stage.
   logic [19:0] product_high;
   logic [19:0] product_low;
-  logic [23:0] product_offset;
-  logic [15:0] product_seed;
-  logic [4:0]  product_exponent;
+  logic [14:0] product_offset;  // offset bits 22 to 8
+  logic [14:0] product_seed;    // seed below its leading one
 
   always_ff @(posedge stage_clock[SEED_STAGE+1]) begin
     product_high <= seed_fraction_low[7:4] * seed_value;
     product_low <= seed_fraction_low[3:0] * seed_value;
-    product_offset <= seed_offset;
-    product_seed <= seed_value;
-    product_exponent <= seed_exponent;
+    product_offset <= seed_entry[29:15];
+    product_seed <= seed_entry[14:0];
   end
 
   // ERROR STAGE
   logic [23:0] residue;
 
-  assign residue = product_offset - (24'(product_high) << 4) - 24'(product_low);
+  assign residue = {1'b1, product_offset, 8'd0} - (24'(product_high) << 4) - 24'(product_low);
 
   logic [7:0]  error_delta;  // delta + 127
-  logic [15:0] error_seed;
-  logic [4:0]  error_exponent;
+  logic [14:0] error_seed;   // seed below its leading one
+  logic [15:0] error_value;
 
   always_ff @(posedge stage_clock[SEED_STAGE+2]) begin
     error_delta <= 8'(residue >> 16);
     error_seed <= product_seed;
-    error_exponent <= product_exponent;
   end
+
+  assign error_value = {1'b1, error_seed};
 
   // CORRECTION STAGE
   // r = rshift(y0 * (2**15 + delta), 15) = (y0 * 32641 + 2**14 + y0 * (delta + 127)) >> 15,
   // with y0 * (delta + 127) again as two nibble products.
   logic [30:0] scaled_seed;
 
-  assign scaled_seed = (31'(error_seed) << 15) - (31'(error_seed) << 7) + 31'(error_seed) + 31'(16384);
+  assign scaled_seed = (31'(error_value) << 15) - (31'(error_value) << 7) + 31'(error_value) + 31'(16384);
 
   logic [19:0] correction_high;
   logic [19:0] correction_low;
   logic [30:0] correction_base;
-  logic [4:0]  correction_exponent;
 
   always_ff @(posedge stage_clock[SEED_STAGE+3]) begin
-    correction_high <= error_delta[7:4] * error_seed;
-    correction_low <= error_delta[3:0] * error_seed;
+    correction_high <= error_delta[7:4] * error_value;
+    correction_low <= error_delta[3:0] * error_value;
     correction_base <= scaled_seed;
-    correction_exponent <= error_exponent;
   end
 
   // SUM STAGE
@@ -220,9 +214,26 @@ module kf_recip #(
 
   always_ff @(posedge stage_clock[LATENCY]) begin
     out_mantissa <= 17'(mantissa_sum >> 15);
-    out_exponent <= correction_exponent;
   end
 
-  assign out_valid = valid[LATENCY];
+  // EXPONENT
+  // The exponent goes through the same stages as the mantissa.
+  if (EXPONENT) begin : g_exponent
+    logic [LATENCY:SEED_STAGE][4:0] exponent_stage;
+
+    always_ff @(posedge stage_clock[SEED_STAGE]) begin
+      exponent_stage[SEED_STAGE] <= lookup_exponent;
+    end
+
+    for (genvar stage = SEED_STAGE + 1; stage <= LATENCY; stage++) begin : g_delay
+      always_ff @(posedge stage_clock[stage]) begin
+        exponent_stage[stage] <= exponent_stage[stage-1];
+      end
+    end
+
+    assign out_exponent = exponent_stage[LATENCY];
+  end else begin : g_no_exponent
+    assign out_exponent = 5'd0;
+  end
 
 endmodule

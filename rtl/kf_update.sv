@@ -144,25 +144,23 @@ module kf_update #(
   end
 
   // STAGES 2 TO 6: RECIPROCAL OF S
-  /* verilator lint_off UNUSEDSIGNAL */
-  // The stage valids carry the reset, and the exponent of S is applied in stage 2 instead.
-  logic        recip_valid;
-  logic [4:0]  recip_exponent;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // The exponent of S is applied in stage 2, so the reciprocal carries none.
+  /* verilator lint_off PINCONNECTEMPTY */
   logic [16:0] recip_mantissa;
 
   kf_recip #(
-    .WIDTH (13)
+    .WIDTH    (13),
+    .EXPONENT (1'b0)
   ) u_recip (
     .clk          (clk),
     .test_enable  (test_enable),
     .advance      (1'b1),
     .in_valid     (valid[1]),
     .in_value     (variance_for_recip),
-    .out_valid    (recip_valid),
     .out_mantissa (recip_mantissa),
-    .out_exponent (recip_exponent)
+    .out_exponent ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // STAGE 2: GAIN OPERANDS
   // p11 and |p12| are shifted left by the leading zeros of S (12 - k_s), so that the gains need
