@@ -260,7 +260,7 @@ module hollyhock_kf #(
   logic        predict_out_w_fault;
   logic [17:0] predict_out_x;
   logic [17:0] predict_out_y;
-  logic [63:0] predict_out_entry;
+  logic [62:0] predict_out_entry;
   logic [1:0]  predict_out_tag;
 
   kf_predict #(
@@ -291,7 +291,7 @@ module hollyhock_kf #(
   // RESOLVER
   logic [WINDOW_ROWS-1:0]       bank_select;
   logic [6:0]                   bank_column;
-  logic [63:0]                  candidate_entry;
+  logic [62:0]                  candidate_entry;
   logic [BANK_GROUPS-1:0][12:0] candidate_disparity;
   logic [WINDOW_ROWS-1:0]       bank_collision;
   logic [WINDOW_ROWS-1:0][63:0] bank_entry;

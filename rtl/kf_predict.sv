@@ -20,7 +20,7 @@ module kf_predict #(
   output logic                 out_w_fault,
   output logic [17:0]          out_x,
   output logic [17:0]          out_y,
-  output logic [63:0]          out_entry,
+  output logic [62:0]          out_entry,  // window entry below its occupied flag
   output logic [TAG_WIDTH-1:0] out_tag
 );
 
@@ -426,7 +426,7 @@ module kf_predict #(
     out_w_fault <= fault[LATENCY-1] & !side[LATENCY-1].stale;
     out_x <= x_saturated;
     out_y <= y_saturated;
-    out_entry <= {1'b1, side[LATENCY-1].age, side[LATENCY-1].p22, side[LATENCY-1].p12, side[LATENCY-1].p11, side[LATENCY-1].rate, disparity_saturated};
+    out_entry <= {side[LATENCY-1].age, side[LATENCY-1].p22, side[LATENCY-1].p12, side[LATENCY-1].p11, side[LATENCY-1].rate, disparity_saturated};
     out_tag <= side[LATENCY-1].tag;
   end
 

@@ -18,13 +18,13 @@ module kf_splat #(
   input  logic                         predict_w_fault,
   input  logic [17:0]                  predict_x,
   input  logic [17:0]                  predict_y,
-  input  logic [63:0]                  predict_entry,
+  input  logic [62:0]                  predict_entry,
   input  logic [1:0]                   predict_tag,         // last row, last column
 
   // WINDOW
   output logic [WINDOW_ROWS-1:0]       bank_select,
   output logic [6:0]                   bank_column,
-  output logic [63:0]                  candidate_entry,
+  output logic [62:0]                  candidate_entry,
   output logic [COPIES-1:0][12:0]      candidate_disparity,
   input  logic [WINDOW_ROWS-1:0]       bank_collision,
 
@@ -45,7 +45,7 @@ module kf_splat #(
   localparam int REACH = (WINDOW_ROWS - 2) / 2;
   localparam int SPAN = 2 * REACH + 1;
   localparam int RELEASE_WIDTH = WINDOW_ROWS + REACH;
-  localparam int FIELD_WIDTH = 64 + 7 + WINDOW_ROWS + SPAN + 4;
+  localparam int FIELD_WIDTH = 63 + 7 + WINDOW_ROWS + SPAN + 4;
 
   // ADVANCE
   // One register in four copies: the skid itself, the predictor, the local counts and the state stream.
@@ -210,7 +210,7 @@ module kf_splat #(
   logic [SPAN-1:0]        head_offset;
   logic [WINDOW_ROWS-1:0] head_select;
   logic [6:0]             head_column;
-  logic [63:0]            head_entry;
+  logic [62:0]            head_entry;
 
   assign {head_last_row, head_last_column, head_completes, head_drop, head_offset, head_select,
           head_column, head_entry} = head;
@@ -243,7 +243,7 @@ module kf_splat #(
   // BROADCAST
   logic        broadcast;
   logic        broadcast_clk;
-  logic [63:0] broadcast_entry;
+  logic [62:0] broadcast_entry;
 
   assign broadcast = accept && !head_drop;
 

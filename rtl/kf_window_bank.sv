@@ -5,7 +5,7 @@ module kf_window_bank (
   input  logic        test_enable,
   input  logic        splat_read,           // broadcast candidate targets this row
   input  logic [6:0]  splat_column,
-  input  logic [63:0] candidate_entry,      // that candidate, one cycle after its broadcast
+  input  logic [62:0] candidate_entry,      // that candidate below its occupied flag, one cycle after its broadcast
   input  logic [12:0] candidate_disparity,
   input  logic        update_read,
   input  logic [6:0]  update_column,
@@ -127,10 +127,15 @@ module kf_window_bank (
     .gated_clk   (write_clk)
   );
 
+  // A candidate is always occupied, so its flag is set here rather than carried from the predictor.
+  logic [63:0] candidate_word;
+
+  assign candidate_word = {1'b1, candidate_entry};
+
   always_ff @(posedge write_clk) begin
     write_address <= read_column;
     for (int quarter = 0; quarter < 4; quarter++) begin
-      write_data[quarter*16 +: 16] <= candidate_entry[quarter*16 +: 16] & {16{splat_write_select[quarter]}};
+      write_data[quarter*16 +: 16] <= candidate_word[quarter*16 +: 16] & {16{splat_write_select[quarter]}};
     end
   end
 
