@@ -195,7 +195,7 @@ module hollyhock_kf #(
   logic                         row_released;
   logic [WINDOW_ROWS-1:0]       update_select;
   logic [6:0]                   update_column;
-  logic [3:0]                   update_slot;
+  logic [$clog2(WINDOW_ROWS)-1:0] update_slot;
   logic                         measurement_valid;
   logic [12:0]                  measurement_z;
   logic [3:0]                   measurement_confidence;

@@ -9,7 +9,7 @@ module kf_read_select #(
   input  logic [12:0]                  measurement_z,
   input  logic [3:0]                   measurement_confidence,
   input  logic [2:0]                   measurement_tag,
-  input  logic [3:0]                   read_slot,
+  input  logic [$clog2(WINDOW_ROWS)-1:0] read_slot,
   input  logic [WINDOW_ROWS-1:0][63:0] bank_entry,
   output logic                         update_valid,
   output logic [63:0]                  update_entry,
@@ -23,7 +23,7 @@ module kf_read_select #(
   logic [12:0] read_z;
   logic [3:0]  read_confidence;
   logic [2:0]  read_tag;
-  logic [3:0]  read_bank;
+  logic [$clog2(WINDOW_ROWS)-1:0] read_bank;
   logic        read_clk;
 
   kf_clock_gate u_read_gate (
@@ -47,7 +47,7 @@ module kf_read_select #(
   always_comb begin
     selected = '0;
     for (int bank = 0; bank < WINDOW_ROWS; bank++) begin
-      if (read_bank == 4'(bank)) begin
+      if (read_bank == $clog2(WINDOW_ROWS)'(bank)) begin
         selected = selected | bank_entry[bank];
       end
     end

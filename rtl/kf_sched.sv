@@ -50,7 +50,7 @@ module kf_sched #(
   // UPDATE READ
   output logic [WINDOW_ROWS-1:0] update_select,
   output logic [6:0]             update_column,
-  output logic [3:0]             update_slot,
+  output logic [$clog2(WINDOW_ROWS)-1:0] update_slot,
   output logic                   measurement_valid,
   output logic [12:0]            measurement_z,
   output logic [3:0]             measurement_confidence,
@@ -67,6 +67,7 @@ module kf_sched #(
 );
 
   localparam int REACH = (WINDOW_ROWS - 2) / 2;
+  localparam int SLOT_BITS = $clog2(WINDOW_ROWS);
 
   typedef enum logic [1:0] {
     IDLE,
@@ -107,7 +108,7 @@ module kf_sched #(
   logic        update_idle;
   logic [11:0] next_origin;
   logic [11:0] last_row_index;
-  logic [3:0]  drain_gain;       // window rows completed by the last source row
+  logic [2:0]  drain_gain;       // window rows completed by the last source row, at most REACH + 1
 
   // A stripe start is judged on the beat waiting at the port, which holds until it transfers.
   assign stripe_ready = !clearing[1] && (phase == IDLE) && state_tvalid && meas_done;
@@ -174,9 +175,9 @@ module kf_sched #(
       last_row_index <= height - 12'd1;
       stripe_rows <= (height == 12'd0) ? 13'd4096 : {1'b0, height};
       if ((height == 12'd0) || (height > 12'(REACH))) begin
-        drain_gain <= 4'(REACH + 1);
+        drain_gain <= 3'(REACH + 1);
       end else begin
-        drain_gain <= height[3:0];
+        drain_gain <= height[2:0];
       end
     end
   end
@@ -244,7 +245,7 @@ module kf_sched #(
   logic       meas_transfer;
   logic [6:0] meas_column;
   logic [11:0] meas_row;
-  logic [3:0] meas_slot;
+  logic [SLOT_BITS-1:0] meas_slot;
   logic       meas_last_row;
   logic       meas_last_column;
   logic       meas_first;
@@ -260,17 +261,17 @@ module kf_sched #(
     if (phase == SETUP) begin
       meas_column <= 7'd0;
       meas_row <= 12'd0;
-      meas_slot <= 4'd0;
+      meas_slot <= '0;
       meas_last_row <= height == 12'd1;
     end else if (meas_transfer) begin
       meas_column <= meas_column + 7'd1;
       if (meas_last_column) begin
         meas_row <= meas_row + 12'd1;
         meas_last_row <= meas_row + 12'd1 == last_row_index;
-        if (meas_slot == 4'(WINDOW_ROWS - 1)) begin
-          meas_slot <= 4'd0;
+        if (meas_slot == SLOT_BITS'(WINDOW_ROWS - 1)) begin
+          meas_slot <= '0;
         end else begin
-          meas_slot <= meas_slot + 4'd1;
+          meas_slot <= meas_slot + 1'b1;
         end
       end
     end
@@ -304,7 +305,7 @@ module kf_sched #(
   always_comb begin
     gain = 5'd0;
     if (row_resolved && row_resolved_last) begin
-      gain = {1'b0, drain_gain};
+      gain = {2'b0, drain_gain};
     end else if (row_resolved && row_resolved_completes) begin
       gain = 5'd1;
     end
@@ -380,7 +381,7 @@ module kf_sched #(
       update_column <= clear_address;
     end else begin
       for (int bank = 0; bank < WINDOW_ROWS; bank++) begin
-        update_select[bank] <= meas_transfer && (meas_slot == 4'(bank));
+        update_select[bank] <= meas_transfer && (meas_slot == SLOT_BITS'(bank));
       end
       update_column <= meas_column;
     end
