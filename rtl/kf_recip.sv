@@ -167,9 +167,25 @@ module kf_recip #(
 
   always_ff @(posedge stage_clock[SEED_STAGE+1]) begin
     product_high <= seed_fraction_low[7:4] * seed_value;
-    product_low <= seed_fraction_low[3:0] * seed_value;
     product_offset <= seed_entry[29:15];
     product_seed <= seed_entry[14:0];
+  end
+
+  // With zero fraction bits the low product is registered without its zero low bits, at the width
+  // that its largest value needs.
+  if (ZERO_BITS > 0 && ZERO_BITS < 4) begin : g_narrow_product
+    localparam int LOW_BITS = $clog2((2 ** (4 - ZERO_BITS) - 1) * 65535 + 1);
+    logic [LOW_BITS-1:0] low_register;
+
+    always_ff @(posedge stage_clock[SEED_STAGE+1]) begin
+      low_register <= seed_fraction_low[3:ZERO_BITS] * seed_value;
+    end
+
+    assign product_low = 20'(low_register) << ZERO_BITS;
+  end else begin : g_full_product
+    always_ff @(posedge stage_clock[SEED_STAGE+1]) begin
+      product_low <= seed_fraction_low[3:0] * seed_value;
+    end
   end
 
   // ERROR STAGE
