@@ -104,7 +104,8 @@ module kf_predict #(
 
   // STAGE 2: PARTIAL PRODUCTS
   // Each coefficient is cut into a signed top nibble and three unsigned nibbles, so every
-  // coefficient bit feeds one small multiplier.
+  // coefficient bit feeds one small multiplier. The row operand has 12 bits, so its unsigned
+  // products are registered at 16 bits.
   logic [3:0][2:0][3:0][16:0] partial;  // nibble 3 signed
 
   for (genvar row = 0; row < 4; row++) begin : g_partial_row
@@ -114,6 +115,10 @@ module kf_predict #(
       logic signed [13:0] operand_signed;
       logic signed [3:0]  coefficient_top;
       logic signed [16:0] top_product;
+
+      localparam int PRODUCT_BITS = (term == 1) ? 16 : 17;
+      logic [16:0]                  top_register;
+      logic [2:0][PRODUCT_BITS-1:0] nibble_register;
 
       if (term == 0) begin : g_column
         assign operand = column_operand[row];
@@ -128,11 +133,16 @@ module kf_predict #(
       assign top_product = coefficient_top * operand_signed;
 
       always_ff @(posedge stage_clock[2]) begin
-        partial[row][term][3] <= top_product;
-        partial[row][term][2] <= transform[16*WORD+8 +: 4] * operand;
-        partial[row][term][1] <= transform[16*WORD+4 +: 4] * operand;
-        partial[row][term][0] <= transform[16*WORD +: 4] * operand;
+        top_register <= top_product;
+        nibble_register[2] <= transform[16*WORD+8 +: 4] * operand;
+        nibble_register[1] <= transform[16*WORD+4 +: 4] * operand;
+        nibble_register[0] <= transform[16*WORD +: 4] * operand;
       end
+
+      assign partial[row][term][3] = top_register;
+      assign partial[row][term][2] = 17'(nibble_register[2]);
+      assign partial[row][term][1] = 17'(nibble_register[1]);
+      assign partial[row][term][0] = 17'(nibble_register[0]);
     end
   end
 
@@ -322,16 +332,32 @@ module kf_predict #(
 
   // STAGE 12: PRODUCTS BY R_W
   // |X| r_w, |Y| r_w and |D| r_w, with r_w cut at bits 13, 8 and 4, and one sign copy per piece.
+  // The two low pieces come from four-bit cuts and have 22 bits. The lowest piece's bits 3 to 0
+  // get no register, because the rounding constant's low nibble is zero, so they never carry
+  // into a bit that stage 14 uses.
   logic [2:0][3:0][22:0] weighted_piece;
   logic [2:0][4:0]       weighted_negative;
 
   for (genvar row = 0; row < 3; row++) begin : g_weighted_piece
+    logic [21:0] lowest_product;
+    logic [22:0] high_register;
+    logic [22:0] middle_register;
+    logic [21:0] low_register;
+    logic [17:0] lowest_register;  // bits 21 to 4
+
+    assign lowest_product = weight_magnitude[row] * weight_mantissa[row][3:0];
+
     always_ff @(posedge stage_clock[12]) begin
-      weighted_piece[row][3] <= weight_magnitude[row] * weight_mantissa[row][17:13];
-      weighted_piece[row][2] <= weight_magnitude[row] * weight_mantissa[row][12:8];
-      weighted_piece[row][1] <= weight_magnitude[row] * weight_mantissa[row][7:4];
-      weighted_piece[row][0] <= weight_magnitude[row] * weight_mantissa[row][3:0];
+      high_register <= weight_magnitude[row] * weight_mantissa[row][17:13];
+      middle_register <= weight_magnitude[row] * weight_mantissa[row][12:8];
+      low_register <= weight_magnitude[row] * weight_mantissa[row][7:4];
+      lowest_register <= lowest_product[21:4];
     end
+
+    assign weighted_piece[row][3] = high_register;
+    assign weighted_piece[row][2] = middle_register;
+    assign weighted_piece[row][1] = {1'b0, low_register};
+    assign weighted_piece[row][0] = {1'b0, lowest_register, 4'd0};
 
     for (genvar copy = 0; copy < 5; copy++) begin : g_sign_copy
       (* keep *)
@@ -344,13 +370,16 @@ module kf_predict #(
   // STAGE 13: ROUNDING SUMS
   // x = rshift(X r_w, s) and y alike, and rshift(D r_w, s) + v, which takes v << 16 as its base.
   // The high pieces with the base, and the low pieces with the rounding constant, are summed
-  // apart here and joined in stage 14.
-  logic [2:0][35:0] upper_sum;
-  logic [2:0][35:0] lower_sum;
+  // apart here and joined in stage 14. The upper sum's low byte is zero, so no carry leaves the
+  // lower sum's low byte, and both keep bits 35 to 8 only.
+  logic [2:0][27:0] upper_sum;  // bits 35 to 8
+  logic [2:0][27:0] lower_sum;  // bits 35 to 8
 
   for (genvar row = 0; row < 3; row++) begin : g_rounding_sum
     logic [35:0]      base;
     logic [3:0][22:0] term;
+    logic [35:0]      upper_full;
+    logic [35:0]      lower_full;
 
     if (row == 2) begin : g_rate
       assign base = 36'(signed'(side[12].rate)) << 16;
@@ -362,9 +391,12 @@ module kf_predict #(
       assign term[index] = weighted_negative[row][index] ? ~weighted_piece[row][index] : weighted_piece[row][index];
     end
 
+    assign upper_full = base + (36'(term[3]) << 13) + (36'(term[2]) << 8);
+    assign lower_full = (36'(term[1]) << 4) + 36'(term[0]) + (weighted_negative[row][4] ? PRODUCT_NEGATIVE : 36'd32768);
+
     always_ff @(posedge stage_clock[13]) begin
-      upper_sum[row] <= base + (36'(term[3]) << 13) + (36'(term[2]) << 8);
-      lower_sum[row] <= (36'(term[1]) << 4) + 36'(term[0]) + (weighted_negative[row][4] ? PRODUCT_NEGATIVE : 36'd32768);
+      upper_sum[row] <= upper_full[35:8];
+      lower_sum[row] <= lower_full[35:8];
     end
   end
 
@@ -372,12 +404,12 @@ module kf_predict #(
   logic [2:0][19:0] shifted;  // signed
 
   for (genvar row = 0; row < 3; row++) begin : g_shift
-    logic [35:0] total;
+    logic [27:0] total;  // bits 35 to 8
 
     assign total = upper_sum[row] + lower_sum[row];
 
     always_ff @(posedge stage_clock[14]) begin
-      shifted[row] <= 20'(total >> 16);
+      shifted[row] <= total[27:8];
     end
   end
 
