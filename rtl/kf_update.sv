@@ -216,19 +216,26 @@ module kf_update #(
     gate_local <= gate;
   end
 
-  // y * y and gate * S, each in nibble pieces.
+  // y * y and gate * S, each in nibble pieces. Each piece of y * y is registered at its product width.
   logic [2:0][17:0] square_piece;
   logic [3:0][16:0] threshold_piece;
+  logic [17:0]      square_high;
+  logic [16:0]      square_middle;
+  logic [16:0]      square_low;
 
   always_ff @(posedge stage_clock[2]) begin
-    square_piece[2] <= square_multiplicand * square_multiplier[12:8];
-    square_piece[1] <= square_multiplicand * square_multiplier[7:4];
-    square_piece[0] <= square_multiplicand * square_multiplier[3:0];
+    square_high <= square_multiplicand * square_multiplier[12:8];
+    square_middle <= square_multiplicand * square_multiplier[7:4];
+    square_low <= square_multiplicand * square_multiplier[3:0];
     threshold_piece[3] <= gate_local[15:12] * variance_for_gate;
     threshold_piece[2] <= gate_local[11:8] * variance_for_gate;
     threshold_piece[1] <= gate_local[7:4] * variance_for_gate;
     threshold_piece[0] <= gate_local[3:0] * variance_for_gate;
   end
+
+  assign square_piece[2] = square_high;
+  assign square_piece[1] = {1'b0, square_middle};
+  assign square_piece[0] = {1'b0, square_low};
 
   // STAGE 3: GATE SUMS
   logic [25:0] innovation_square;
@@ -255,21 +262,46 @@ module kf_update #(
 
   // STAGE 7: GAIN PARTIAL PRODUCTS
   // The exponent of S is already applied, so only r_s is needed here, cut at bits 12, 8 and 4.
+  // Each piece is registered at its product width. The lowest piece's bits 3 to 0 get no
+  // register, because the rounding constant's low nibble is zero, so they never carry into the
+  // gain bits.
   logic [3:0][18:0] gain_piece_p11;
   logic [3:0][18:0] gain_piece_p12;
   logic             gain_clamp;
+  logic [16:0]      gain_product_p11;
+  logic [17:0]      gain_product_p12;
+  logic [17:0]      gain_high_p11;
+  logic [16:0]      gain_middle_p11;
+  logic [16:0]      gain_low_p11;
+  logic [12:0]      gain_lowest_p11;  // bits 16 to 4
+  logic [18:0]      gain_high_p12;
+  logic [17:0]      gain_middle_p12;
+  logic [17:0]      gain_low_p12;
+  logic [13:0]      gain_lowest_p12;  // bits 17 to 4
+
+  assign gain_product_p11 = gain_p11[6] * recip_mantissa[3:0];
+  assign gain_product_p12 = gain_p12[6] * recip_mantissa[3:0];
 
   always_ff @(posedge stage_clock[7]) begin
-    gain_piece_p11[3] <= gain_p11[6] * recip_mantissa[16:12];
-    gain_piece_p11[2] <= gain_p11[6] * recip_mantissa[11:8];
-    gain_piece_p11[1] <= gain_p11[6] * recip_mantissa[7:4];
-    gain_piece_p11[0] <= gain_p11[6] * recip_mantissa[3:0];
-    gain_piece_p12[3] <= gain_p12[6] * recip_mantissa[16:12];
-    gain_piece_p12[2] <= gain_p12[6] * recip_mantissa[11:8];
-    gain_piece_p12[1] <= gain_p12[6] * recip_mantissa[7:4];
-    gain_piece_p12[0] <= gain_p12[6] * recip_mantissa[3:0];
+    gain_high_p11 <= gain_p11[6] * recip_mantissa[16:12];
+    gain_middle_p11 <= gain_p11[6] * recip_mantissa[11:8];
+    gain_low_p11 <= gain_p11[6] * recip_mantissa[7:4];
+    gain_lowest_p11 <= gain_product_p11[16:4];
+    gain_high_p12 <= gain_p12[6] * recip_mantissa[16:12];
+    gain_middle_p12 <= gain_p12[6] * recip_mantissa[11:8];
+    gain_low_p12 <= gain_p12[6] * recip_mantissa[7:4];
+    gain_lowest_p12 <= gain_product_p12[17:4];
     gain_clamp <= gain_saturated[6];
   end
+
+  assign gain_piece_p11[3] = {1'b0, gain_high_p11};
+  assign gain_piece_p11[2] = {2'd0, gain_middle_p11};
+  assign gain_piece_p11[1] = {2'd0, gain_low_p11};
+  assign gain_piece_p11[0] = {2'd0, gain_lowest_p11, 4'd0};
+  assign gain_piece_p12[3] = gain_high_p12;
+  assign gain_piece_p12[2] = {1'b0, gain_middle_p12};
+  assign gain_piece_p12[1] = {1'b0, gain_low_p12};
+  assign gain_piece_p12[0] = {1'b0, gain_lowest_p12, 4'd0};
 
   // STAGE 8: GAINS
   // K1 stays below 65458 for every p11 and c, so its clamp at 65536 never acts. K2 is kept as
@@ -354,30 +386,76 @@ module kf_update #(
 
   // STAGE 9: POSTERIOR PARTIAL PRODUCTS
   // K1 |y|, K2 |y|, K1 p11, K1 |p12| and K2 |p12|, each with its second operand cut at bits 8
-  // and 4.
+  // and 4. Each piece is registered at its product width. The lowest piece's bits 3 to 0 get no
+  // register, because the low nibble of either rounding constant is zero, so they never carry
+  // into the bits that rounded_step returns.
   logic [2:0][20:0] disparity_piece;
   logic [2:0][22:0] rate_piece;
   logic [2:0][19:0] p11_piece;
   logic [2:0][19:0] p12_piece;
   logic [2:0][21:0] p22_piece;
 
+  logic [19:0] disparity_product;
+  logic [21:0] rate_product;
+  logic [19:0] p11_product;
+  logic [19:0] p12_product;
+  logic [21:0] p22_product;
+
+  assign disparity_product = disparity_gain_for_innovation * innovation_for_disparity[3:0];
+  assign rate_product = rate_gain_for_innovation * innovation_for_rate[3:0];
+  assign p11_product = disparity_gain_for_p11 * side[8].entry[28:25];
+  assign p12_product = disparity_gain_for_p12 * covariance_for_disparity[3:0];
+  assign p22_product = rate_gain_for_p12 * covariance_for_rate[3:0];
+
+  logic [20:0] disparity_high;
+  logic [19:0] disparity_middle;
+  logic [15:0] disparity_lowest;  // bits 19 to 4
+  logic [22:0] rate_high;
+  logic [21:0] rate_middle;
+  logic [17:0] rate_lowest;       // bits 21 to 4
+  logic [19:0] p11_high;
+  logic [19:0] p11_middle;
+  logic [15:0] p11_lowest;        // bits 19 to 4
+  logic [19:0] p12_high;
+  logic [19:0] p12_middle;
+  logic [15:0] p12_lowest;        // bits 19 to 4
+  logic [21:0] p22_high;
+  logic [21:0] p22_middle;
+  logic [17:0] p22_lowest;        // bits 21 to 4
+
   always_ff @(posedge stage_clock[9]) begin
-    disparity_piece[2] <= disparity_gain_for_innovation * innovation_for_disparity[12:8];
-    disparity_piece[1] <= disparity_gain_for_innovation * innovation_for_disparity[7:4];
-    disparity_piece[0] <= disparity_gain_for_innovation * innovation_for_disparity[3:0];
-    rate_piece[2] <= rate_gain_for_innovation * innovation_for_rate[12:8];
-    rate_piece[1] <= rate_gain_for_innovation * innovation_for_rate[7:4];
-    rate_piece[0] <= rate_gain_for_innovation * innovation_for_rate[3:0];
-    p11_piece[2] <= disparity_gain_for_p11 * side[8].entry[36:33];
-    p11_piece[1] <= disparity_gain_for_p11 * side[8].entry[32:29];
-    p11_piece[0] <= disparity_gain_for_p11 * side[8].entry[28:25];
-    p12_piece[2] <= disparity_gain_for_p12 * covariance_for_disparity[11:8];
-    p12_piece[1] <= disparity_gain_for_p12 * covariance_for_disparity[7:4];
-    p12_piece[0] <= disparity_gain_for_p12 * covariance_for_disparity[3:0];
-    p22_piece[2] <= rate_gain_for_p12 * covariance_for_rate[11:8];
-    p22_piece[1] <= rate_gain_for_p12 * covariance_for_rate[7:4];
-    p22_piece[0] <= rate_gain_for_p12 * covariance_for_rate[3:0];
+    disparity_high <= disparity_gain_for_innovation * innovation_for_disparity[12:8];
+    disparity_middle <= disparity_gain_for_innovation * innovation_for_disparity[7:4];
+    disparity_lowest <= disparity_product[19:4];
+    rate_high <= rate_gain_for_innovation * innovation_for_rate[12:8];
+    rate_middle <= rate_gain_for_innovation * innovation_for_rate[7:4];
+    rate_lowest <= rate_product[21:4];
+    p11_high <= disparity_gain_for_p11 * side[8].entry[36:33];
+    p11_middle <= disparity_gain_for_p11 * side[8].entry[32:29];
+    p11_lowest <= p11_product[19:4];
+    p12_high <= disparity_gain_for_p12 * covariance_for_disparity[11:8];
+    p12_middle <= disparity_gain_for_p12 * covariance_for_disparity[7:4];
+    p12_lowest <= p12_product[19:4];
+    p22_high <= rate_gain_for_p12 * covariance_for_rate[11:8];
+    p22_middle <= rate_gain_for_p12 * covariance_for_rate[7:4];
+    p22_lowest <= p22_product[21:4];
   end
+
+  assign disparity_piece[2] = disparity_high;
+  assign disparity_piece[1] = {1'b0, disparity_middle};
+  assign disparity_piece[0] = {1'b0, disparity_lowest, 4'd0};
+  assign rate_piece[2] = rate_high;
+  assign rate_piece[1] = {1'b0, rate_middle};
+  assign rate_piece[0] = {1'b0, rate_lowest, 4'd0};
+  assign p11_piece[2] = p11_high;
+  assign p11_piece[1] = p11_middle;
+  assign p11_piece[0] = {p11_lowest, 4'd0};
+  assign p12_piece[2] = p12_high;
+  assign p12_piece[1] = p12_middle;
+  assign p12_piece[0] = {p12_lowest, 4'd0};
+  assign p22_piece[2] = p22_high;
+  assign p22_piece[1] = p22_middle;
+  assign p22_piece[0] = {p22_lowest, 4'd0};
 
   // STAGE 10: UNSATURATED POSTERIOR
   // d = dp + rshift(K1 y), v = v + rshift(K2 y), p11 - rshift(K1 p11), p12 - rshift(K1 p12)
