@@ -16,6 +16,7 @@ signoff run signoff/hollyhock_kf.toml --only lock,design,bench,coverage,mutants 
 function_job=$!
 
 step place make place
+step idle_registers make idle_registers
 step early signoff run signoff/hollyhock_kf.toml --early build/flow/place.odb --out build/signoff/ci-early
 step floorplan make check
 step fanout make fanout FANOUT_DB=build/flow/place.odb

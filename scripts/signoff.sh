@@ -16,6 +16,7 @@ if [ "$failed" -ne 0 ] || [ ! -f "$flow/6_final.odb" ]; then
 fi
 
 # OWN CHECKS
+step idle_registers make idle_registers
 step floorplan make check CHECK_DB=$flow/place.odb
 step fanout make fanout FANOUT_DB=$flow/6_final.odb
 step vt_share make vt_share VT_DB=$flow/6_final.odb

@@ -63,12 +63,13 @@ The tools are those installed on the machine: `signoff` (the sign-off command, w
 | command | does |
 |---|---|
 | `bash .ci/run` | installs pytest if missing and runs `make ci`, the landing checks (the test command) |
-| `make ci` | model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, `make place`, `signoff run --early` on the placed database, `make check`, `make fanout` on the placed database, `make reset_sim`; a project check whose name stands as a key in `signoff/pending` is reported open when it fails, and fails the run when it passes until its row goes |
-| `make signoff` | rebuilds to GDS with the ECO (`make eco`), stops if the build fails, runs the project's own checks on the result (`check`, `fanout`, `vt_share`, `clock_report`, `scan_sim`, `reset_sim`, `rtl_synth`), builds the views and then runs `signoff run --record` on the whole design; about an hour and a half at 8 threads on this machine |
+| `make ci` | model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, `make place`, `make idle_registers`, `signoff run --early` on the placed database, `make check`, `make fanout` on the placed database, `make reset_sim`; a project check whose name stands as a key in `signoff/pending` is reported open when it fails, and fails the run when it passes until its row goes |
+| `make signoff` | rebuilds to GDS with the ECO (`make eco`), stops if the build fails, runs the project's own checks on the result (`idle_registers`, `check`, `fanout`, `vt_share`, `clock_report`, `scan_sim`, `reset_sim`, `rtl_synth`), builds the views and then runs `signoff run --record` on the whole design; about an hour and a half at 8 threads on this machine |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `global_route`, `detail_route`, `final`, `eco` | the flow stages, each redone only when the content of its inputs changes |
 | `make views` | from the final database: LEF, Liberty at SS, TT and FF (one corner per session), netlists with and without physical cells, SPEF, SDC by mode, scan chain order and a manifest, in `build/flow/views`, then the integration check (`flow/check_views.tcl`) |
 | `make check`, `fanout`, `clock_report`, `scan_sim`, `reset_sim` | floorplan and scan targets, register fanout through buffers and inverters, insertion and skew over every sink, scan shift through every chain, four-state reset run in Icarus |
 | `make rtl_synth` | the sign-off command's rtl check on a database of the synthesized netlist, which stands in for the check's random runs on the final netlist (Closed and open) |
+| `make idle_registers` | flops of the synthesized netlist whose D is constant or whose output reaches nothing, each failing unless `scripts/idle_registers.keep` names it with a reason |
 | `make picture` | layout picture |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
 
