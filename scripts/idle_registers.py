@@ -1,8 +1,6 @@
 #!/usr/bin/env python3
-"""Lists the registers of a synthesized netlist that hold one value or drive nothing."""
 
 import argparse
-import fnmatch
 import itertools
 import json
 import os
@@ -226,7 +224,9 @@ def main():
             line = line.strip()
             if line and not line.startswith("#"):
                 pattern, reason = line.split(None, 1)
-                keep.append((pattern, reason))
+                # Only * is special, since register names hold brackets.
+                expression = ".*".join(re.escape(part) for part in pattern.split("*"))
+                keep.append((re.compile(expression + "$"), reason))
 
     found = [(name, held[name][1] if held[name][1] == "never loads" else f"{held[name][1]} {held[name][0]}")
              for name in sorted(held)]
@@ -234,7 +234,7 @@ def main():
     found.sort()
     failed = 0
     for name, finding in found:
-        reason = next((why for pattern, why in keep if fnmatch.fnmatchcase(name, pattern)), None)
+        reason = next((why for pattern, why in keep if pattern.match(name)), None)
         if reason is None:
             failed += 1
             print(f"FAIL {name}: {finding}")
