@@ -27,6 +27,9 @@ The sign-off command does not trace scan chains, simulate in four states, count 
    * - ``make rtl_synth``
      - the rtl check on the synthesized netlist, standing in for its random runs on the final database
      - layout-10's synthesized netlist with one ``AND2x2`` turned into an ``OR2x2`` (``u_output_queue.out_data[60]`` differs)
+   * - ``make idle_registers``
+     - no flop of the synthesized netlist with a constant D, or with an output that reaches nothing, unless the keep list gives a reason
+     - release 1.2's synthesized netlist (206 flops, runs/idle_registers.rst)
 
 Scan shift
 ----------
@@ -54,3 +57,8 @@ RTL check on the synthesized netlist
 ``make rtl_synth`` writes a database of the synthesized netlist as it is (``flow/synth_db.tcl``) and runs ``signoff run --only rtl`` on it with ``-D flow=`` naming that folder. It passes only on ``PASS  rtl``. The synthesized netlist has no register copies and no scan, so the check's random runs do not meet the fault that they show on the final database, and the equiv check of the whole run proves the final netlist equal to this one. On layout-10's netlist it passed 7 of 7 in 494 s, with 6 of 32,947 points on random runs and no difference. With one gate changed it failed::
 
     fail registers: 1 of 10564 registers' next states differ from the RTL: u_output_queue.out_data[60]
+
+Idle registers
+--------------
+
+``scripts/idle_registers.py`` flattens the synthesized netlist in Yosys with the kit's combinational cells as logic, propagates constants through them, and traces loads back from the ports, the SRAM inputs and the clock gate inputs. Every flop that is tied, holds one value or reaches nothing is printed, and any that ``scripts/idle_registers.keep`` does not name fails. It takes about 35 s. On release 1.2's netlist it failed with 206 flops, and after the RTL changes of runs/idle_registers.rst it passes with none.

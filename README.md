@@ -45,6 +45,7 @@ Closed:
 - Hand-off views from the final database (`make views`), with the integration check passing 20 of 20, and the LEF and Liberty committed in `views/`.
 - Own sign-off scripts, each seen failing once (runs/own_checks.rst): floorplan and scan targets, register fanout, SLVT share, insertion and skew over every sink, scan shift through every chain, four-state reset, and the rtl check on the synthesized netlist. All pass in the run of record.
 - The stage scripts share one session set-up, timing report, supply check and cell count (`flow/stage.tcl`).
+- After release 1.2, the RTL no longer builds registers that hold one value or drive nothing. Release 1.2's synthesized netlist had 206 such flops, and the new one has none, with 10,405 flops and 67,281 cells (runs/idle_registers.rst). `make idle_registers` checks this on every synthesis. No layout has been built from this RTL yet.
 
 Open (in `signoff/pending`, with its figure):
 
