@@ -37,7 +37,7 @@ GRT_INPUTS       = flow/global_route.tcl flow/libraries.tcl flow/stage.tcl const
 DRT_INPUTS       = flow/detail_route.tcl $(FLOW_DIR)/grt.odb
 FINAL_INPUTS     = flow/final.tcl flow/final_timing.tcl flow/libraries.tcl flow/stage.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/route.odb
 ECO_INPUTS       = flow/eco_shift_list.tcl flow/eco.tcl flow/detail_route.tcl flow/final.tcl flow/final_timing.tcl flow/libraries.tcl flow/stage.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/final.hash
-PLACE_INPUTS     = flow/place.tcl flow/clone_registers.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/channel_fill.tcl flow/pins.tcl flow/libraries.tcl flow/stage.tcl constraints/func.sdc $(FLOW_DIR)/pdn.odb
+PLACE_INPUTS     = flow/place.tcl flow/clone_registers.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/spare_cells.tcl flow/channel_fill.tcl flow/pins.tcl flow/libraries.tcl flow/stage.tcl constraints/func.sdc $(FLOW_DIR)/pdn.odb
 
 # A stage runs again only when the hash of its inputs, settings included, differs from the one it last finished with.
 # $(1) stage, $(2) input files, $(3) settings, $(4) output, $(5) command

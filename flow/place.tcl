@@ -31,6 +31,10 @@ source [file dirname [info script]]/scan_stitch.tcl
 
 # SCAN ENABLE TREE
 source [file dirname [info script]]/scan_enable_tree.tcl
+
+# SPARE CELLS
+# Spares come after the chains and register copies, which therefore never see them, and before legalization.
+source [file dirname [info script]]/spare_cells.tcl
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
@@ -42,7 +46,11 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 
 # DETAILED PLACEMENT
+# Spares are held where legalization put them, so that later legalization and the ECO leave them there.
 detailed_placement
+foreach spare [get_cells spare_*] {
+  [sta::sta_to_db_inst $spare] setPlacementStatus FIRM
+}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
