@@ -501,11 +501,21 @@ if {[llength $lengths]} {
 }
 check scan_balance [expr {[llength $lengths] == 12 && $spread <= 1 && 0 ni $lengths}] "chain lengths [join $lengths /]"
 
+# Spare flops are left off the chains and must not be on one.
 set flops 0
+set spare_flops 0
 set first_stages 0
 set missing {}
+set spares_on_chain {}
 foreach inst [$block getInsts] {
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    if {[dict exists $on_chain [$inst getName]]} {
+      lappend spares_on_chain [$inst getName]
+    }
+    continue
+  }
   incr flops
   incr first_stages [first_stage $inst]
   if {![dict exists $on_chain [$inst getName]]} {
@@ -514,6 +524,8 @@ foreach inst [$block getInsts] {
 }
 check scan_coverage [expr {$flops > 0 && [llength $missing] == 0}] \
   [expr {[llength $missing] ? "[llength $missing] of $flops flops off the chains: [first_names $missing]" : "$flops flops, every one on a chain"}]
+check scan_spares [expr {[llength $spares_on_chain] == 0}] \
+  [expr {[llength $spares_on_chain] ? "spare flops on a chain: [first_names $spares_on_chain]" : "$spare_flops spare flops, none on a chain"}]
 
 if {[llength $sync_errors] == 0 && $followed != $first_stages} {
   lappend sync_errors "$followed of $first_stages first stages followed by their own next stage"

@@ -121,14 +121,15 @@ proc constant_input {inst} {
 }
 
 # REGISTER COPIES
-# Synchroniser stages are never copied, since each stage but the last must feed only the next one.
+# Synchroniser stages are never copied, since each stage but the last must feed only the next one. Spare flops
+# are never copied either.
 set total_copies 0
 for {set pass 1} {$pass <= 4} {incr pass} {
   set copies 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [string match ICG* [$master getName]]} continue
-    if {[string match *u_sync* [$inst getName]]} continue
+    if {[string match *u_sync* [$inst getName]] || [string match spare_* [$inst getName]]} continue
     if {[constant_input $inst]} continue
     set output_pin [$inst findITerm QN]
     if {$output_pin eq "NULL" || [$output_pin getNet] eq "NULL"} continue

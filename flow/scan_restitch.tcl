@@ -32,6 +32,9 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set inst [$driver getInst]
     set last_name [$inst getName]
     set master [[$inst getMaster] getName]
+    if {[string match spare_* $last_name]} {
+      utl::error FLW 86 "chain $index passes through spare flop $last_name"
+    }
     if {[string match SDFH* $master]} {
       lset segments 0 [linsert [lindex $segments 0] 0 $inst]
       set head_net [[$inst findITerm SI] getNet]

@@ -44,11 +44,13 @@ proc clock_source {net} {
 }
 
 # FLOPS BY CLOCK
+# Spare flops stay off the chains.
 set core [$block getCoreArea]
 set band_height [ord::microns_to_dbu 2.16]
 set flops_by_clock [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   set clock [clock_source [[$inst findITerm CLK] getNet]]
   if {$clock eq ""} {
     utl::error FLW 20 "no clock port found behind [$inst getName]"

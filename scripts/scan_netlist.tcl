@@ -39,11 +39,16 @@ close $models
 # CHAIN TRACE
 # Each chain is walked back from its scan-out port through buffers, inverters and lockup latches
 # to the scan-in port it reaches. A net without a driver or a cell of another kind ends the walk
-# with source -1.
+# with source -1. Spare flops are not counted, so a spare met on a chain makes the cover fail.
 set flop_count 0
+set spare_count 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr flop_count
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_count
+    } else {
+      incr flop_count
+    }
   }
 }
 
@@ -115,4 +120,4 @@ for {set index 0} {$index < 12} {incr index} {
 }
 puts $table "traced [dict size $visited]"
 close $table
-utl::report "Scan flops $flop_count, on chains [dict size $visited], met twice $repeats"
+utl::report "Scan flops $flop_count, on chains [dict size $visited], met twice $repeats, spare flops left out $spare_count"
