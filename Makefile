@@ -131,8 +131,9 @@ clock_report:
 picture:
 	mkdir -p $(FLOW_DIR)/reports
 	PICTURE_DB=$(abspath $(PICTURE_DB)) PICTURE_DEF=$(FLOW_PATH)/reports/layout.def \
-	  openroad -no_init -no_splash -exit flow/picture.tcl
-	$(PYTHON_EXE) flow/picture.py $(FLOW_DIR)/reports/layout.def $(FLOW_DIR)/reports/layout.png
+	  PICTURE_SPARES=$(FLOW_PATH)/reports/layout_spares.txt openroad -no_init -no_splash -exit flow/picture.tcl
+	$(PYTHON_EXE) flow/picture.py $(FLOW_DIR)/reports/layout.def $(FLOW_DIR)/reports/layout.png \
+	  $(FLOW_DIR)/reports/layout_spares.txt
 
 # Floorplan and scan targets on a placed database
 CHECK_DB ?= $(FLOW_DIR)/place.odb

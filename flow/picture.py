@@ -5,6 +5,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_file, png_file = sys.argv[1], sys.argv[2]
+spare_file = sys.argv[3] if len(sys.argv) > 3 else None
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 # LEF AND DEF READING
@@ -57,6 +58,14 @@ for side in (db.Box(die.left, die.bottom, die.right, die.bottom + edge), db.Box(
              db.Box(die.left, die.bottom, die.left + edge, die.top), db.Box(die.right - edge, die.bottom, die.right, die.top)):
     canvas.shapes(die_layer).insert(side)
 
+# Spare clusters as boxes 1 um wider on each side than the cells, so that each shows at the picture's scale
+spare_layer = picture.layer(5, 0)
+if spare_file:
+    with open(spare_file) as spares:
+        for line in spares:
+            x0, y0, x1, y1 = (int(value) for value in line.split()[1:5])
+            canvas.shapes(spare_layer).insert(db.Box(x0, y0, x1, y1).enlarged(1000, 1000))
+
 straps = {50: 0x2050ff, 60: 0x10a040, 70: 0xe08000, 80: 0xd02020, 90: 0x9020c0}
 strap_layers = {}
 pin_layer = picture.layer(4, 0)
@@ -94,6 +103,7 @@ for metal, index in sorted(strap_layers.items()):
     add_layer(index, straps[metal], straps[metal], 0 if metal < 80 else 9, 1, True)
 add_layer(sram_layer, 0x000060, 0x8898ff, 0, 2)
 add_layer(pin_layer, 0x000000, 0x000000, 0)
+add_layer(spare_layer, 0xc00000, 0xff2020, 0, 1)
 add_layer(die_layer, 0x000000, 0x000000, 0)
 
 view.max_hier_levels = 1
