@@ -37,7 +37,7 @@ GRT_INPUTS       = flow/global_route.tcl flow/libraries.tcl flow/stage.tcl const
 DRT_INPUTS       = flow/detail_route.tcl $(FLOW_DIR)/grt.odb
 FINAL_INPUTS     = flow/final.tcl flow/fixed_dates.py flow/final_timing.tcl flow/libraries.tcl flow/stage.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/route.odb
 ECO_INPUTS       = flow/eco_shift_list.tcl flow/fixed_dates.py flow/eco.tcl flow/detail_route.tcl flow/final.tcl flow/final_timing.tcl flow/libraries.tcl flow/stage.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/final.hash
-PLACE_INPUTS     = flow/place.tcl flow/clone_registers.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/channel_fill.tcl flow/libraries.tcl flow/stage.tcl constraints/func.sdc $(FLOW_DIR)/pdn.odb
+PLACE_INPUTS     = flow/place.tcl flow/clone_registers.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/spare_cells.tcl flow/channel_fill.tcl flow/libraries.tcl flow/stage.tcl constraints/func.sdc $(FLOW_DIR)/pdn.odb
 
 # A stage runs again only when the hash of its inputs, settings included, differs from the one it last finished with.
 # $(1) stage, $(2) input files, $(3) settings, $(4) output, $(5) command
@@ -133,8 +133,9 @@ clock_report:
 picture:
 	mkdir -p $(FLOW_DIR)/reports
 	PICTURE_DB=$(abspath $(PICTURE_DB)) PICTURE_DEF=$(FLOW_PATH)/reports/layout.def \
-	  openroad -no_init -no_splash -exit flow/picture.tcl
-	$(PYTHON_EXE) flow/picture.py $(FLOW_DIR)/reports/layout.def $(FLOW_DIR)/reports/layout.png
+	  PICTURE_SPARES=$(FLOW_PATH)/reports/layout_spares.txt openroad -no_init -no_splash -exit flow/picture.tcl
+	$(PYTHON_EXE) flow/picture.py $(FLOW_DIR)/reports/layout.def $(FLOW_DIR)/reports/layout.png \
+	  $(FLOW_DIR)/reports/layout_spares.txt
 
 # Floorplan and scan targets on a placed database
 CHECK_DB ?= $(FLOW_DIR)/place.odb
