@@ -127,9 +127,16 @@ if {$view_kind eq "layout"} {
     return $found
   }
 
+  # Spare flops have their scan pins tied off and belong to no chain.
   set flops 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { incr flops }
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr flops
+    }
   }
   set chain_file [open $view_dir/${design}_scan_chains.txt w]
   set chained 0
@@ -177,7 +184,7 @@ if {$view_kind eq "layout"} {
     }
   }
   close $chain_file
-  utl::report "Scan chains [llength $lengths], flops [join $lengths /], lockup latches $latches, $chained of $flops scan flops on chains"
+  utl::report "Scan chains [llength $lengths], flops [join $lengths /], lockup latches $latches, $chained of $flops scan flops on chains, $spare_flops spare flops off them"
   if {$chained != $flops} {
     utl::error FLW 46 "[expr {$flops - $chained}] scan flops are on no chain"
   }
