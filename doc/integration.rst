@@ -235,6 +235,74 @@ Full scan runs in 12 chains, chain N from ``scan_in[N]`` to ``scan_out[N]``. Cha
 
 Each flop's SI takes the previous flop's QN, so the chains invert along their length. ``hollyhock_kf_scan_chains.txt`` gives, for each chain, a header line (chain, scan-in port, scan-out port, flop count, polarity at the scan-out port) and then every flop and latch in shift order with its polarity, which is ``true`` where the cell's input carries the bit as it entered at ``scan_in`` and ``inverted`` otherwise. Names are those of the DEF. ``make views`` traces the chains on the final database from each ``scan_in`` port through SI and QN, hold buffers and lockup latches, and fails if a chain branches, breaks or leaves a scan flop out.
 
+Spare cells
+-----------
+
+The block carries spare cells so that a late fix can be made in the metal layers alone. They stand in 78 clusters on a regular grid over the standard-cell area, each cluster with the same 14 cells and a tie cell, 1,170 cells in all. The cells are LVT, like the registers and most of the logic, and none is on the flow's don't-use list except the scan flop, which the flow places for every register of the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per cluster
+     - for
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - enables, valid and ready terms, counter and state decodes, any small function of two or three signals
+   * - ``inv``
+     - ``INVx2``
+     - 2
+     - polarity of an enable or select, AND and OR from a NAND or NOR
+   * - ``ao22``, ``aoi22``
+     - ``AO22x1``, ``AOI22x1``
+     - 1 each
+     - a 2:1 select (with an ``inv`` on the select) for a datapath, bypass or saturation clamp, and AND-OR terms of a next state
+   * - ``xor2``, ``xnor2``
+     - ``XOR2x2``, ``XNOR2x2``
+     - 1 each
+     - sum bits of an adder or multiplier, equality compare, sign handling
+   * - ``maj``
+     - ``MAJx2``
+     - 1
+     - the carry of a full adder, with the ``xor2`` pair as its sum
+   * - ``buf``
+     - ``BUFx4``
+     - 1
+     - a long new wire, or a net that a fix has loaded
+   * - ``flop``
+     - ``SDFHx1``
+     - 2
+     - a new register: a pipeline stage for a fix, a state or counter bit
+   * - ``tie``
+     - ``TIELOx1``
+     - 1
+     - holds every input of the cluster low
+
+The XOR and XNOR cells are the x2 sizes because these are narrower than the x1 sizes in the kit. The spare flops are the design's own register cell, so they have the same timing and clock pin load as the registers around them. With SE and SI tied low an SDFH is a plain D flop. Where a fix adds a register that must be testable, the spare can be cut into a chain by metal (SI from the flop before it, QN to the SI after it, SE from the nearest scan-enable leaf), which keeps full scan. A plain DFFHQNx1 would save 0.07 um2 a flop (11 um2 over 156 flops) and could never be scanned.
+
+Placement
+~~~~~~~~~
+
+The column pitch is half the SRAM pair pitch (15.38 um), so every other column falls on the middle of an SRAM channel. The rows are 57 placement rows apart (15.39 um). That gives 11 columns at x = 16.37 um and then every 15.38 um, and 8 rows at y = 9.86 um and then every 15.39 um (die coordinates of the cluster centres). A point whose cluster would reach an SRAM or its 2 um halo is left out, so in the SRAM band only the four channels and the strips west and east of the band hold clusters, two each. In a channel the blocked middle splits a cluster between the two strips beside the pins of the two SRAMs. The north row stands 7.7 um inside the core, under the stream pins, and the east column 14.7 um inside the east core edge, beside the ring pins. No standard cell is more than about 15 um (x plus y) from a cluster, or 22 um at the west and east edges.
+
+The clusters are inserted in the place stage (``flow/spare_cells.tcl``) after the scan chains and register copies and before legalization, and they are set FIRM after legalization, so the later stages and the ECO never move them. Their area is 161.5 um2, which is 1.55% of the other 10,391 um2 of standard cells at placement and 1.44% of the other 11,197 um2 on the final database (run spare-1).
+
+Clock pins and scan
+~~~~~~~~~~~~~~~~~~~
+
+The spare flops' clock pins are tied low with their other inputs, and the clock tree does not reach them. Every pipeline stage has its own clock gate, so a fix that uses a spare flop must connect its clock pin to the gated net of the stage it joins. A tree sink placed in advance would be on the wrong net. Tied, the spares cost no clock power and add no skew. The sign-off command accepts them so: crossings finds no register whose clock can switch without a clock of the SDC, equiv and structure pass with no entry for them, and the early constraint check passes.
+
+The spare flops are left off the scan chains, out of the register copies and out of the register fanout count. Each script finds them by name. ``make check`` reports them under ``scan_spares`` and fails if one is on a chain. The scan simulation leaves them out of its flop count, so a spare on a chain fails its cover line. The tree stage stops with FLW-86 if a chain passes through one.
+
+Finding and using them
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare is named ``spare_<column>_<row>_<kind>``, with column 0 at the west and row 0 at the south, and the kinds ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``, ``inv_0``, ``inv_1``, ``aoi22``, ``ao22``, ``xor2``, ``xnor2``, ``maj``, ``buf``, ``flop_0`` and ``flop_1``. The cluster's tie is ``spare_<column>_<row>_tie`` and its net ``spare_<column>_<row>_low``. ``get_cells spare_*`` finds them all in OpenROAD or OpenSTA. The gates, ties and tie nets are dont_touch. The flops are not, because a dont_touch flop stops the tree builder.
+
+A fix moves the pins that it uses from the tie net to its own nets and leaves the unused inputs on the tie. A spare flop's clock pin goes to the leaf net of its stage's clock gate, which adds one sink to that leaf, so the fix's sign-off must read skew and hold again.
+
 What the models and GDS leave out
 ---------------------------------
 

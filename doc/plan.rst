@@ -242,7 +242,7 @@ Clocks, resets and test
 - Each reset is asynchronous at its pin, synchronised into its own clock by ``kf_sync``, and distributed as a synchronous reset through a tree of registers, each driving at most 24 sinks. No flop has an asynchronous reset, so every flop can be a scan flop.
 - Port handshake registers close first and open last. They take the reset straight from the synchroniser when it asserts, and are released only after the last level of the reset tree has released. The interface document gives the edges.
 - Modes: ``func`` (both clocks at speed, ``scan_en`` and ``test_mode`` at 0) and ``shift`` (both clocks at 10 ns from one tester source, in phase, ``scan_en`` and ``test_mode`` at 1).
-- Full scan in 12 chains balanced to one flop, inserted after placement by our own script. After the clock tree each chain is reordered by clock leaf, with the same flops, ends and lockup latches, so that few scan-in pins see a clock from another leaf. ``scan_en`` has a buffer tree of its own, built at placement (at most 20 SE pins a leaf buffer, repeated trunks into the SRAM band). The scan flop (SDFH) has only an inverted output, so chains invert along their length. A chain that passes from one clock to the other does so through a lockup latch. No chain ends on a synchroniser's first stage.
+- Full scan in 12 chains balanced to one flop, inserted after placement by our own script. After the clock tree each chain is reordered by clock leaf, with the same flops, ends and lockup latches, so that few scan-in pins see a clock from another leaf. ``scan_en`` has a buffer tree of its own, built at placement (at most 20 SE pins a leaf buffer, repeated trunks into the SRAM band). The scan flop (SDFH) has only an inverted output, so chains invert along their length. A chain that passes from one clock to the other does so through a lockup latch. No chain ends on a synchroniser's first stage. Spare flops are left off the chains.
 - Register fanout is held to 24 sinks, counted through buffers and inverters, by copies made after global placement rather than in the RTL. A register whose output reaches more than 20 sinks gets copies next to its loads, at most 16 sinks each, with an inverter per copy where the loads took the inverted output. Synchroniser stages are never copied. The copies join the scan chains like any other flop.
 - Clock gating: ``kf_clock_gate`` on each pipeline stage's data registers, enabled by the stage's valid (and the predictor's advance), and on the coefficient banks. Every gate takes ``test_mode`` on its test enable.
 
@@ -256,6 +256,7 @@ The outline is a rectangle 3:2 wide at 54% utilization, sized from the synthesiz
 - ``core_clk`` and ``core_rst_n`` enter on the west edge at the south-west corner. Scan and test pins are on the west edge, the ring on the east edge, and the three streams on the north edge in thirds.
 - Signals are routed on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps under the M9 straps, and an M8 and M9 mesh at a 21.6 um pitch whose M9 straps are the block's supply pins. M5 straps cross each SRAM's M4 supply stripes.
 - The clock tree target is at most 350 ps insertion and 80 ps skew over every sink, SRAM clock pins included, at every corner.
+- Spare cells for metal-only fixes stand in clusters on a grid of about 15.4 um over the standard-cell area, the SRAM channels included, at about 1.5% of the standard-cell area. Their inputs and the spare flops' clock pins are tied low (integration notes, Spare cells).
 
 Clock tree
 ~~~~~~~~~~
