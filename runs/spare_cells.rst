@@ -69,7 +69,7 @@ On the final database, ``signoff run --only structure,equiv,crossings,constraine
     PASS  clocks       16 of 16 items passed, 381 s
     PASS  routing      6 of 6 items passed, 392 s
 
-Structure, equiv and crossings also passed on the placed database, and ``signoff run --early`` passed on a trial database (layout-11's placement with the spares added). No ``[[allow]]`` entry was needed: structure lists no constant output or unread input for the spares, and crossings reports ``0 registers whose clock pin can switch and takes no clock of the SDC``, so the tied clock pins are accepted. ``make fanout`` passed (largest fanout 21), and ``make check`` on the final database passes ``scan_spares: 156 spare flops, none on a chain``.
+Structure, equiv and crossings also passed on the placed database, and ``signoff run --early`` passed on a trial database (layout-11's placement with the spares added). No ``[[allow]]`` entry was needed: structure lists no constant output or unread input for the spares, and crossings reports ``0 registers whose clock pin can switch and takes no clock of the SDC``, so the tied clock pins are accepted. ``make scan_sim`` on the final database passed 13 of 13 (``PASS chain cover: 11594 scan flops, 11594 on chains``, with ``spare flops left out 156`` in its netlist log). ``make fanout`` passed (largest fanout 21), and ``make check`` on the final database passes ``scan_spares: 156 spare flops, none on a chain``.
 
 What failed or went unchecked
 -----------------------------
