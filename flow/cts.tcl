@@ -277,15 +277,16 @@ global_connect
 # TREES BELOW THE TAPS
 # Only the listed nets get a tree, so every gated net is named. Dummy loads are off because their cell (CKINVDCx5p33)
 # has no physical view here and the builder stops on it (CTS-0118).
-# Leaves hold at most 24 sinks within 50 um. At 30 sinks and 80 um, a leaf of register copies spread over the band
-# had 101 ps of slew at TT against the 60 ps limit.
+# Leaves hold at most 24 sinks within 35 um. At 30 sinks and 80 um, a leaf of register copies spread over the band
+# had 101 ps of slew at TT against the 60 ps limit. At 50 um, layout-12's predictor leaves were split 27 times
+# below, 15 of the copies landed on one net above them, and its sinks arrived 33 ps after layout-11's latest.
 clock_tree_synthesis \
   -clk_nets [join $leaf_nets] \
   -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list BUFx16f_ASAP7_75t_SL \
   -sink_clustering_enable \
   -sink_clustering_size 24 \
-  -sink_clustering_max_diameter 50 \
+  -sink_clustering_max_diameter 35 \
   -apply_ndr none \
   -dont_use_dummy_load
 global_connect

@@ -79,12 +79,13 @@ utl::report "Shift hold buffers: $shift_buffers"
 # repair_design passes over nets held by case analysis, and the scan enable then keeps its slow edges, so the
 # test inputs are freed while it runs. Slews are held 5% under their limit, because every net is routed again
 # after the ECO: on layout-8 a scan-in pin within its limit before the ECO read 321.6 ps after it. Setup repair keeps
-# every buffer, so that the shift hold buffers stay.
+# every buffer, so that the shift hold buffers stay. Hold is repaired to 10 ps, as at the tree, because the new
+# routes move it: on layout-12 a write enable of SRAM bank 2, repaired to 5 ps, missed by 0.4 ps once routed.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 5
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Unchanged cells are locked, so only new and resized cells move.
