@@ -458,9 +458,13 @@ utl::report "Ring delay buffers: $ring_delays"
 # edge. Such a leaf is split in two across its longer side. The leaf buffer moves to the centre of one half, and
 # the other half gets a copy of it fed from the same net, so that no stage is added. The limit is 45 ps at SS on placement estimates, since the
 # specification's 60 ps at TT is about 75 ps at SS and routed leaves come out slower than estimated.
+# Each round is judged on legal places. The tree builder leaves buffers at their sinks' centroid, which can fall on
+# an SRAM, and on layout-12 legalization then took two leaf buffers of band-wide copies away from their sinks after
+# the last round (71.3 ps at SS, estimated).
 set leaf_slew_limit 45.0
 set leaf_splits 0
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
+  detailed_placement
   estimate_parasitics -placement
   set slow_leaves {}
   foreach pin [sta::all_registers -clock_pins] {
