@@ -155,3 +155,24 @@ Signoff-I: layout-11, the run of record
 Layout-11 is ``make signoff`` at 8 threads from a fresh clone of d941536, which holds layout-10's views, the 'tool:' row for the rtl check's random runs and ``make rtl_synth``. No stage input differs from layout-10's, and the build repeated it exactly: the synthesized netlist, the placed database and the final database and DEF are byte-identical, the SPEF differs only in its date line and the GDS only in its library and structure dates. Its ``signoff run`` ended in ``SIGNOFF OPEN hollyhock_kf (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, levels, faults, record``. ``rebuilt`` passed 4 of 4 against layout-10's committed views, and the rtl check's random item failed as on layout-10 (39 differences, ``u_predict.u_recip.seed_entry[27]`` in cycle 5), now open under its 'tool:' row. Every figure equals signoff-H's, and ``runs/signoff.csv`` was rewritten unchanged. All ten project steps passed, ``make rtl_synth`` included.
 
 The release run, ``signoff run signoff/hollyhock_kf.toml --release`` on layout-11's build at 72b3800, ended in ``SIGNOFF FAIL hollyhock_kf (not signed off): 29 passed; failed: rtl; not applicable: frozen, antenna, levels, faults``. The rtl item is the same random-run failure, which a release run counts as failed although it is listed. Its record check compared the run's figures with ``runs/signoff.csv`` (19 of 19 within 2%).
+
+Signoff-J: layout-12
+--------------------
+
+Layout-12 is ``make signoff`` at 8 threads from a fresh clone of f6e06e7, the first build of release 1.3's changes together: the RTL without idle registers (runs/idle_registers.rst), the signal pins fixed from the pin plan with one global placement pass (runs/pins.rst), 78 clusters of spare cells (runs/spare_cells.rst), and GDS and SPEF written without dates. Its ``signoff run`` ended in ``SIGNOFF FAIL hollyhock_kf (not signed off): 25 passed; failed: slack, clocks, rebuilt; open: rtl``. ``rebuilt`` compared with release 1.2's views and was expected to fail. The project's steps failed twice: ``make clock_report`` and ``make views``. The misses were::
+
+    fail hold/func/FF: -0.000392 ns (at least 0), g_bank[2].u_bank/write_valid$_SDFF_PP0_/QN to g_bank[2].u_bank/u_ram/u_macro/wen_in
+    fail slew/func/TT: 64.582 ps (at most 60), u_read_select/read_bank[0]$_DFF_P__copy1_19/CLK; 4 of 11380 pins over
+    core_clk SS: insertion min 245.6 mean 274.1 max 326.9 ps, skew 81.3 ps over 10739 sinks, limits 350 and 80 ps: FAIL
+    [ERROR FLW-0046] 156 scan flops are on no chain
+
+Each has its own cause.
+
+- Hold. The ECO repaired hold to 5 ps on the final database's parasitics, and the ECO's new routes then took more than that at the SRAM's write enable. The ECO now repairs hold to 10 ps, as the tree stage does.
+- Skew. The tree stage built leaves of up to 24 sinks within 50 um and then split every leaf with a clock pin over 45 ps. On this placement it split 27 times, and 15 of the copies hung on one net of the predictor's ``stage_clock[1]``, which then spanned 79 by 37 um. Its sinks came last (``u_predict/g_partial_row[1].g_partial_term[0].operand[7]``, 326.9 ps). The builder now keeps leaves within 35 um.
+- Clock pin slew. Two leaves of band-wide registers (copies of ``u_read_select/read_bank[0]`` and ``u_splat/broadcast_entry``) read 71.3 and 46.8 ps at SS on the tree stage's estimate, although the split rounds had passed them. The rounds measured the builder's unlegalized places, and the legalization after them moved the leaf buffers off an SRAM and away from their sinks. Each round now legalizes first, in up to six rounds.
+- Views. The spare flops are SDFH cells with their scan pins tied off, and the scan order counted them as flops off the chains. They are now counted apart.
+
+On layout-12's placement the tree stage with both tree changes gave, on its own estimate, no clock pin over 45 ps at SS and core_clk at 274.5 to 337.0 ps (skew 62.5 ps), against 279.5 to 353.5 ps (74.0 ps) before. The views, run again on layout-12's final database, passed the integration check 21 of 21, with the pins equal to the pin plan.
+
+The rtl check's random item read 74 differences (``u_splat.u_skid.out_data[88]`` in cycle 0, ``u_predict.u_recip.correction_base[10]`` in cycle 5 and more). Both read registers with copies in the final netlist (``u_splat/u_skid/in_ready[1]`` has 6, the predictor reciprocal's ``error_delta`` and ``error_seed`` bits up to 6 each). This is the listed fault of the command. ``make rtl_synth`` passed 7 of 7, and equiv passed 6 of 6. The other figures were setup +21.0 ps (func, SS), port skew 23.3 ps, IR drop 1.24% at most, power 91.3 mW, 76,672 placed cells with the spares, DRC clean in the 50 windows drawn, and LVS, gatesim, coverage and mutants as in the run of record below.
