@@ -81,11 +81,69 @@ utl::report "Shift hold buffers: $shift_buffers"
 # after the ECO: on layout-8 a scan-in pin within its limit before the ECO read 321.6 ps after it. Setup repair keeps
 # every buffer, so that the shift hold buffers stay. Hold is repaired to 10 ps, as at the tree, because the new
 # routes move it: on layout-12 a write enable of SRAM bank 2, repaired to 5 ps, missed by 0.4 ps once routed.
+set before_design {}
+foreach inst [$block getInsts] { dict set before_design [$inst getName] 1 }
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 5
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+set design_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before_design [$inst getName]]} { lappend design_buffers $inst }
+}
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
 repair_timing -hold -hold_margin 10
+
+# ENDPOINTS BEHIND NETS THAT REPAIR_DESIGN SPLIT
+# The parasitics read above are the old route's. A net that repair_design splits with a buffer keeps its whole old
+# wire in them, so the loads behind the buffer read later here than they are once routed, and hold looks better than
+# it is. On layout-13 the write enable of SRAM bank 2, behind such a buffer, read +25 ps in this session and -0.6 ps
+# at sign-off, the same pin that missed on layout-12. The endpoints behind those buffers are judged again on
+# placement estimates, which read -4.1 ps for that pin, and each under the margin gets buffers in front of its own
+# pin, one for each 10 ps missing, as the shift hold buffers do. The estimates then stand for the rest of the
+# session, which times nothing else.
+set split_drivers {}
+foreach inst $design_buffers {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [dict exists $before_design [[$driver getInst] getName]]} {
+        lappend split_drivers [$driver getName]
+      }
+    }
+  }
+}
+set split_drivers [lsort -unique $split_drivers]
+utl::report "Nets split by repair_design: [llength $split_drivers]"
+set split_slacks {}
+if {[llength $split_drivers] > 0} {
+  estimate_parasitics -placement
+  foreach driver $split_drivers {
+    foreach path [find_timing_paths -through [get_pins $driver] -path_delay min -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max 10] {
+      set pin [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      if {![dict exists $split_slacks $pin] || $slack < [dict get $split_slacks $pin]} {
+        dict set split_slacks $pin $slack
+      }
+    }
+  }
+}
+set split_buffers 0
+dict for {pin slack} $split_slacks {
+  if {[llength [get_pins -quiet $pin]] == 0} {
+    utl::error FLW 92 "Hold at port $pin behind a split net is under the margin, and gets no buffer here"
+  }
+  set count [expr {int(ceil((10.0 - $slack) / 10.0))}]
+  utl::report [format "Hold at %s on estimates: %.1f ps, %d buffers" $pin $slack $count]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] \
+      -buffer_name split_hold_$split_buffers -net_name split_hold_net_$split_buffers
+    incr split_buffers
+  }
+}
+utl::report "Endpoints under 10 ps behind split nets: [dict size $split_slacks], hold buffers added: $split_buffers"
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Unchanged cells are locked, so only new and resized cells move.
