@@ -3,16 +3,16 @@ hollyhock_kf,bench_cells_per_kcycle,1000
 hollyhock_kf,bench_cycles,15936
 hollyhock_kf,bench_latency_cycles,15
 hollyhock_kf,bench_latency_spread_cycles,0
-hollyhock_kf,cell_area_um2,11223.1
+hollyhock_kf,cell_area_um2,11203.2
 hollyhock_kf,core_area_um2,22551.6
 hollyhock_kf,die_area_um2,23783.4
-hollyhock_kf,excepted_endpoints,1322
+hollyhock_kf,excepted_endpoints,1300
 hollyhock_kf,exceptions,11
-hollyhock_kf,hold_slack_ns,0.003982
+hollyhock_kf,hold_slack_ns,0.002149
 hollyhock_kf,max_delays_ns,0.889
 hollyhock_kf,period_ns,0.889
-hollyhock_kf,power_mw,91.3488
-hollyhock_kf,setup_slack_ns,0.026774
-hollyhock_kf,synth_cells,69168
-hollyhock_kf,timed_endpoints,47962
-hollyhock_kf,wire_length_um,372840
+hollyhock_kf,power_mw,91.2157
+hollyhock_kf,setup_slack_ns,0.018022
+hollyhock_kf,synth_cells,67281
+hollyhock_kf,timed_endpoints,47248
+hollyhock_kf,wire_length_um,366807

@@ -176,3 +176,41 @@ Each has its own cause.
 On layout-12's placement the tree stage with both tree changes gave, on its own estimate, no clock pin over 45 ps at SS and core_clk at 274.5 to 337.0 ps (skew 62.5 ps), against 279.5 to 353.5 ps (74.0 ps) before. The views, run again on layout-12's final database, passed the integration check 21 of 21, with the pins equal to the pin plan.
 
 The rtl check's random item read 74 differences (``u_splat.u_skid.out_data[88]`` in cycle 0, ``u_predict.u_recip.correction_base[10]`` in cycle 5 and more). Both read registers with copies in the final netlist (``u_splat/u_skid/in_ready[1]`` has 6, the predictor reciprocal's ``error_delta`` and ``error_seed`` bits up to 6 each). This is the listed fault of the command. ``make rtl_synth`` passed 7 of 7, and equiv passed 6 of 6. The other figures were setup +21.0 ps (func, SS), port skew 23.3 ps, IR drop 1.24% at most, power 91.3 mW, 76,672 placed cells with the spares, DRC clean in the 50 windows drawn, and LVS, gatesim, coverage and mutants as in the run of record below.
+
+Signoff-K: layout-13
+--------------------
+
+Layout-13 is ``make signoff`` at 8 threads from a fresh clone of e2fedd3: layout-12's inputs with the three fixes above (leaves within 35 um, leaf slew judged on legal places, ECO hold repaired to 10 ps). Its ``signoff run`` ended in ``SIGNOFF FAIL hollyhock_kf (not signed off): 26 passed; failed: slack, rebuilt; open: rtl; not applicable: frozen, antenna, levels, faults, record``. ``rebuilt`` compared with release 1.2's views and was expected to fail. All ten project steps passed, ``make clock_report`` with core_clk at 240.5 to 298.0 ps at SS (skew 57.5 ps) and ring_clk at 272.4 to 319.4 ps (47.0 ps). Clocks passed 16 of 16 (clock pins 36.9 ps at TT, port skew 26.1 ps at SS). One endpoint missed hold, the same pin as on layout-12::
+
+    fail hold/func/FF: -0.000573 ns (at least 0), g_bank[2].u_bank/write_valid$_SDFF_PP0_/QN to g_bank[2].u_bank/u_ram/u_macro/wen_in; 1 of 22876 endpoints miss
+
+The ECO had repaired every endpoint to at least 10 ps, so the pin lost more than 10 ps in the ECO's own routing, on both layouts. We timed the database before the ECO, with its own extraction: the write enable read +19.6 ps there, the SRAM's clock pin arrived within 0.1 ps of its place after the ECO, and the path had changed. The ECO's ``repair_design`` had split the inverter ahead of the write enable, whose long wire gave a 38 ps edge, with a BUFx3 (``load_slew11751``). The ECO times on the SPEF of the route before it, in which the inverter's net keeps its whole old wire, so after the split the path read +25.3 ps, later than before. Once routed, the inverter drives a short stub and the path is 20 ps faster. Placement estimates read that pin at -4.1 ps, 3.5 ps under the routed figure. The ECO now times the endpoints behind the nets that ``repair_design`` splits on placement estimates, and puts a hold buffer in front of each pin under 10 ps for each 10 ps missing (2beea06). On layout-13's route the ECO then split 2 nets, and only the write enable was under 10 ps, and got 2 buffers. Judging every net changed in the session this way, hold buffers' nets included, gave 281 endpoints under 10 ps and 467 buffers, since the estimates read up to 8 ps apart from the SPEF on unchanged nets, so it was kept to the split nets.
+
+The other figures were setup +18.0 ps (func, SS), hold at SS +22.9 ps, IR drop 1.07% VDD and 1.24% VSS, power 91.2 mW, 973 register copies of 532 registers, SLVT 15.1%, DRC clean in the 50 windows drawn, LVS clean, gatesim 24 of 24, mutants 26 of 30 and 18 of 20, coverage 99.5% of lines and 98.8% of branches. The rtl check's random item read 38 differences behind register copies (``u_splat.u_skid.out_data[88]`` in cycle 0, ``u_predict.u_recip.correction_base[0]`` in cycle 6), the listed fault of the command.
+
+Signoff-L: layout-14, the run of record of release 1.3
+-------------------------------------------------------
+
+Layout-14 is ``make signoff`` at 8 threads from a fresh clone of 2beea06 into an empty build folder, with no stage run by hand. Its stage inputs differ from layout-13's only in the ECO script, and the build repeated layout-13 exactly up to the ECO: the routed database before the ECO is byte-identical. The ECO split the same 2 nets, read the SRAM bank 2 write enable at -4.1 ps on estimates, and put 2 hold buffers in front of it. A trial of the same ECO script on layout-13's routed database, run apart before layout-14 reached its ECO, gave a byte-identical ECO database and, with the date line cleared, a byte-identical SPEF.
+
+Its ``signoff run`` ended in ``SIGNOFF FAIL hollyhock_kf (not signed off): 27 passed; failed: rebuilt; open: rtl; not applicable: frozen, antenna, levels, faults, record``. ``rebuilt`` compared with release 1.2's committed views: the LEF passed, byte-identical to release 1.2's, and the three Liberty files and the manifest differed, as expected of a new netlist. They were then copied into ``views/`` with ``runs/signoff.csv``. All ten project steps passed. The figures, against release 1.2 (layout-11, signoff-I):
+
+==========================================================  ==========================  ==========================
+figure                                                      release 1.2 (layout-11)     release 1.3 (layout-14)
+==========================================================  ==========================  ==========================
+setup, func SS                                              +26.8 ps                    +18.0 ps
+hold, worst of every corner and mode                        +4.0 ps (FF, both modes)    +2.1 ps (shift FF), +8.6 ps (func FF)
+hold, func SS                                               +21.4 ps                    +23.7 ps
+static IR drop, worst rail                                  1.38% (VSS)                 1.24% (VSS), 1.07% VDD
+core_clk insertion at SS (``make clock_report``)            240.6 to 293.3 ps           240.3 to 298.0 ps
+core_clk skew, SS and FF                                    52.7 and 31.0 ps            57.7 and 37.5 ps
+ring_clk skew, SS and FF                                    37.1 and 22.4 ps            46.8 and 33.7 ps
+port skew (sign-off, SS)                                    24.6 ps                     26.1 ps
+clock pin slew (sign-off, TT)                               35.4 ps                     37.2 ps
+power at the workload                                       91.35 mW                    91.22 mW
+register fanout, routed                                     21 (972 copies of 548)      21 (973 copies of 532)
+SLVT share                                                  15.4%                       15.1%
+placed cells (sign-off)                                     76,676                      76,564, 1,170 spare cells among them
+==========================================================  ==========================  ==========================
+
+The worst hold path at FF in shift mode runs from ``u_coeff/snapshot[4]`` into the ring clock's ``u_ring_node/counter_copy[4]``, a path between the clocks that the constraints time in shift mode. The rtl check's random item read 38 differences behind register copies (``u_splat.u_skid.out_data[88]`` in cycle 0, ``u_predict.u_recip.correction_base[0]`` in cycle 6), the listed fault of the command. ``make rtl_synth`` passed 7 of 7. Equiv passed 6 of 6, gatesim 24 of 24, DRC clean in the 50 windows drawn, LVS clean (0 of 76,118 nets open), mutants 26 of 30 and 18 of 20, coverage 99.5% of lines and 98.8% of branches. The integration check passed 21 of 21, with 231 of 231 signal pins equal to the pin plan.
