@@ -196,6 +196,18 @@ views:
 	  --output $(VIEW_DIR)/MANIFEST
 	$(VIEW_CHECK)
 
+# Worst slack of each port group for the port table of the integration notes: at SS with the constraints' drivers,
+# and at FF without them, as the timing models are written
+PORT_DB   ?= $(FLOW_DIR)/6_final.odb
+PORT_SPEF ?= $(VIEW_DIR)/hollyhock_kf.spef
+
+.PHONY: port_slacks
+port_slacks:
+	PORT_DB=$(abspath $(PORT_DB)) PORT_SPEF=$(abspath $(PORT_SPEF)) PORT_CORNER=SS PORT_NO_DRIVER=0 \
+	  $(OPENROAD_RUN) flow/port_slacks.tcl | grep '^GROUP'
+	PORT_DB=$(abspath $(PORT_DB)) PORT_SPEF=$(abspath $(PORT_SPEF)) PORT_CORNER=FF PORT_NO_DRIVER=1 \
+	  $(OPENROAD_RUN) flow/port_slacks.tcl | grep '^GROUP'
+
 # Pins and edges against the final DEF, Liberty against the LEF, and port budgets at SS, in a session of its own
 check_views:
 	mkdir -p $(VIEW_DIR)/logs

@@ -3,12 +3,12 @@ Hollyhock-KF integration notes
 
 ``hollyhock_kf`` is one flat hard macro in ASAP7. It runs ``core_clk`` at 1.125 GHz (889 ps at SS) and the register ring on ``ring_clk`` at 100 MHz, and it contains eight ``fakeregfile_128x64`` SRAMs in a band along its south edge. These notes give what chip integration needs to place, supply, clock, time and test it. The behaviour at the ports is specified in the Hollyhock-KF interface document, and the design in the Hollyhock-KF specification.
 
-Figures below come from layout-10, the run of record of release 1.2, and its views.
+Figures below come from layout-14, the run of record of release 1.3, and its views, unless a run is named. Release 1.3 keeps release 1.2's pins, outline and supply pins: its LEF is byte-identical to release 1.2's.
 
 Views
 -----
 
-``make views`` writes the views below from the final database ``FLOW_DIR/6_final.odb`` into ``VIEW_DIR`` (``build/flow/views`` by default) and then runs the integration check. The GDS comes from the flow's final stage. The LEF and the three Liberty files are also committed in ``views/``, and ``views/MANIFEST`` holds the SHA-256 of the other views of the release run.
+``make views`` writes the views below from the final database ``FLOW_DIR/6_final.odb`` into ``VIEW_DIR`` (``build/flow/views`` by default) and then runs the integration check. The GDS comes from the flow's final stage. The LEF and the three Liberty files are also committed in ``views/``, and ``views/MANIFEST`` holds the SHA-256 of the other views of the release run. The GDS and SPEF are written without dates (``flow/fixed_dates.py``), so a rebuild of the same commit gives the same sums, and sign-off's rebuilt check compares the manifest with the rebuilt one.
 
 .. list-table::
    :header-rows: 1
@@ -126,25 +126,25 @@ The block's grid ends in an M8 and M9 mesh whose M9 straps are its supply pins. 
      - 4.928, then every 21.6 um to 177.728
      - 1.6 um wide, y from 2.151 to 125.760 um
 
-Static IR drop was analysed with each SRAM at its own Liberty power plus 2.0 mW, about 8.2 mW each on the workload (65.5 mW for the eight). The block's power on the workload is 91.3 mW (signoff-H on layout-10). The limit is 2% per rail, measured from the M9 pins inward, so it is the block's share only, and the SoC's drop up to the pins adds to it. The block meets its share in signoff-H (1.26% VDD, 1.38% VSS).
+Static IR drop was analysed with each SRAM at its own Liberty power plus 2.0 mW, about 8.2 mW each on the workload (65.5 mW for the eight). The block's power on the workload is 91.2 mW (signoff-L on layout-14). The limit is 2% per rail, measured from the M9 pins inward, so it is the block's share only, and the SoC's drop up to the pins adds to it. The block meets its share in signoff-L (1.07% VDD, 1.24% VSS).
 
 Clocks
 ------
 
 ``core_clk`` enters on the west edge 6 um above the south-west corner, where the SoC's clock spine ends. Its tree has a root buffer at the pin, a trunk to the centre of the loads and one branch per quadrant. ``ring_clk`` enters on the east edge and has a tree of its own. The two clocks are asynchronous in functional mode.
 
-Insertion and skew over every sink, SRAM clock pins included, from ``make clock_report`` on the routed and extracted database of layout-10:
+Insertion and skew over every sink, SRAM clock pins included, from ``make clock_report`` on the routed and extracted database of layout-14:
 
 ==========  ======  ==========  ==========  ==========  ========
 clock       corner  min, ps     mean, ps    max, ps     skew, ps
 ==========  ======  ==========  ==========  ==========  ========
-core_clk    SS      240.6       269.0       293.3       52.7
-core_clk    FF      137.7       153.4       168.7       31.0
-ring_clk    SS      280.8       297.4       317.9       37.1
-ring_clk    FF      146.7       158.0       169.1       22.4
+core_clk    SS      240.3       270.8       298.0       57.7
+core_clk    FF      139.1       154.0       176.5       37.5
+ring_clk    SS      273.3       301.4       320.2       46.8
+ring_clk    FF      143.1       162.2       176.7       33.7
 ==========  ======  ==========  ==========  ==========  ========
 
-The limits are 350 ps insertion and 80 ps skew. A clock gate whose registers lie in more than one channel between the SRAMs has a copy in each channel, so no gated tree crosses a macro. The ring tree is delayed to arrive with the core tree, because both clocks come from one source in shift. The Liberty models carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin, for a clock tree tool to balance against (207.3 and 269.3 ps for ``core_clk`` at SS, 241.9 and 292.6 ps for ``ring_clk``). These are lower than the figures above, partly because the models have no derates. We have not traced the rest of the difference.
+The limits are 350 ps insertion and 80 ps skew. A clock gate whose registers lie in more than one channel between the SRAMs has a copy in each channel, so no gated tree crosses a macro. The ring tree is delayed to arrive with the core tree, because both clocks come from one source in shift. The Liberty models carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin, for a clock tree tool to balance against (207.2 and 273.9 ps for ``core_clk`` at SS, 236.3 and 294.7 ps for ``ring_clk``, rising edges). These are lower than the figures above, partly because the models have no derates. We have not traced the rest of the difference.
 
 Port budgets
 ------------
@@ -162,42 +162,42 @@ Every port budget is an input or output delay counted from the mean clock arriva
    * - ``state_*`` and ``meas_*`` inputs, ``post_tready``
      - core_clk
      - 400 in
-     - +35.3
-     - +52.2
+     - +30.1
+     - +53.5
    * - ``post_*`` outputs, ``state_tready``, ``meas_tready``
      - core_clk
      - 445 out
-     - +218.6
-     - +175.9
+     - +209.2
+     - +164.9
    * - ``ring_in_*``
      - ring_clk
      - 4,000 in
-     - +5,729.4
-     - +5,743.8
+     - +5,722.9
+     - +5,773.6
    * - ``ring_out_*``
      - ring_clk
      - 4,000 out
-     - +5,766.8
-     - +5,733.8
+     - +5,772.2
+     - +5,724.1
    * - ``core_rst_n``, ``ring_rst_n``
      - own clock
      - 400 in, at most 889 to the synchroniser
-     - +189.8, +164.7
+     - +169.9, +140.9
      -
    * - ``scan_in``
      - core_clk
      - 400 in (4,000 in shift)
-     - +125.1
+     - +105.8
      -
    * - ``scan_out``
      - core_clk
      - 445 out (4,000 in shift)
-     - +194.5
+     - +125.4
      -
 
 The block slack is the worst over the group in the block's own session at SS, with extracted parasitics and the derates. The check slack is from the integration check on the Liberty model, which has no derates. Every input reaches its registers through a few gates at most, and every output leaves a register (Hollyhock-KF interface, Ports).
 
-Hold at the inputs is timed with 0 ps minimum input delay behind a BUFx2 driver, and it is met at FF with little to spare. The model sessions have no driver. The worst hold slack in the FF model session is +3.8 ps on layout-10 and was -3.6 ps on layout-9, so the SoC's paths into the stream inputs must be no faster than one BUFx2 stage.
+Hold at the inputs is timed with 0 ps minimum input delay behind a BUFx2 driver, and it is met at FF with little to spare. The model sessions have no driver. In a session at FF without drivers, as the models are written, the worst hold slack at an input is -3.2 ps at ``ring_in_data[1]`` on layout-14, and +12.3 ps over the stream inputs. It was +3.8 ps on layout-10 and -3.6 ps at a stream input on layout-9. So the SoC's paths into the stream and ring inputs must be no faster than one BUFx2 stage. The block slacks in the table come from ``make port_slacks`` (``flow/port_slacks.tcl``) on layout-14's final database and the SPEF of its views, at SS with the functional constraints and their drivers, and the hold figures above from the same script at FF without the drivers.
 
 Resets
 ------
@@ -233,7 +233,7 @@ Note that OpenSTA passes no clock edge through a clock gate whose test enable is
 Scan chains
 -----------
 
-Full scan runs in 12 chains, chain N from ``scan_in[N]`` to ``scan_out[N]``. Chains 8 and 9 hold 967 flops and the others 966 each (11,594 in all, layout-10), reordered by clock leaf after the clock tree. Chain 3 passes into the ring clock's flops and back through two lockup latches (``scan_lockup_0`` and ``scan_lockup_1``), each open while the launching clock is low, so shift works with both clocks in phase.
+Full scan runs in 12 chains, chain N from ``scan_in[N]`` to ``scan_out[N]``. Chains 8 and 9 hold 949 flops and the others 948 each (11,378 in all, layout-14; release 1.2 had 966 and 967, 11,594 in all), reordered by clock leaf after the clock tree. Chain 3 passes into the ring clock's flops and back through two lockup latches (``scan_lockup_0`` and ``scan_lockup_1``), each open while the launching clock is low, so shift works with both clocks in phase.
 
 Each flop's SI takes the previous flop's QN, so the chains invert along their length. ``hollyhock_kf_scan_chains.txt`` gives, for each chain, a header line (chain, scan-in port, scan-out port, flop count, polarity at the scan-out port) and then every flop and latch in shift order with its polarity, which is ``true`` where the cell's input carries the bit as it entered at ``scan_in`` and ``inverted`` otherwise. Names are those of the DEF. ``make views`` traces the chains on the final database from each ``scan_in`` port through SI and QN, hold buffers and lockup latches, and fails if a chain branches, breaks or leaves a scan flop out.
 
@@ -289,7 +289,7 @@ Placement
 
 The column pitch is half the SRAM pair pitch (15.38 um), so every other column falls on the middle of an SRAM channel. The rows are 57 placement rows apart (15.39 um). That gives 11 columns at x = 16.37 um and then every 15.38 um, and 8 rows at y = 9.86 um and then every 15.39 um (die coordinates of the cluster centres). A point whose cluster would reach an SRAM or its 2 um halo is left out, so in the SRAM band only the four channels and the strips west and east of the band hold clusters, two each. In a channel the blocked middle splits a cluster between the two strips beside the pins of the two SRAMs. The north row stands 7.7 um inside the core, under the stream pins, and the east column 14.7 um inside the east core edge, beside the ring pins. No standard cell is more than about 15 um (x plus y) from a cluster, or 22 um at the west and east edges.
 
-The clusters are inserted in the place stage (``flow/spare_cells.tcl``) after the scan chains and register copies and before legalization, and they are set FIRM after legalization, so the later stages and the ECO never move them. Their area is 161.5 um2, which is 1.55% of the other 10,391 um2 of standard cells at placement and 1.44% of the other 11,197 um2 on the final database (run spare-1).
+The clusters are inserted in the place stage (``flow/spare_cells.tcl``) after the scan chains and register copies and before legalization, and they are set FIRM after legalization, so the later stages and the ECO never move them. Their area is 161.5 um2, which is 1.55% of the other 10,391 um2 of standard cells at placement and 1.44% of the other 11,197 um2 on the final database (run spare-1). On layout-14 they are 1.47% of the other 11,014 um2 on the final database (the final stage's count, fill and taps aside).
 
 Clock pins and scan
 ~~~~~~~~~~~~~~~~~~~
@@ -352,7 +352,7 @@ Integration check
 - every Liberty file's pins against the LEF,
 - every stream and ring port at SS against its budget, with ``core_clk`` at 889 ps, 27 ps setup uncertainty and 5 fF on every output.
 
-The neighbouring registers are taken to be clocked within the macro's own clock tree paths: inputs are launched at the late end and outputs captured at the early end, which is more severe than the block's own reference at the mean. It prints a PASS or FAIL line per item and exits with an error on any failure. On layout-10 it passed all 20 items, with the worst port at +52.2 ps (``post_tready``). It was seen to fail on a LEF with ``meas_tdata[0]`` moved to the west edge and on a Liberty file with the setup arc of ``state_tvalid`` raised by 500 ps. With the pin plan added, it passes 21 of 21 items on release 1.2's views and fails on a LEF with ``meas_tdata[0]`` moved by one track, also when the DEF is moved with it.
+The neighbouring registers are taken to be clocked within the macro's own clock tree paths: inputs are launched at the late end and outputs captured at the early end, which is more severe than the block's own reference at the mean. It prints a PASS or FAIL line per item and exits with an error on any failure. On layout-10 it passed all 20 items, with the worst port at +52.2 ps (``post_tready``), and on layout-14 all 21, with the worst port at +53.5 ps (``post_tready``) and 231 of 231 signal pins equal to the pin plan. It was seen to fail on a LEF with ``meas_tdata[0]`` moved to the west edge and on a Liberty file with the setup arc of ``state_tvalid`` raised by 500 ps. With the pin plan added, it passes 21 of 21 items on release 1.2's views and fails on a LEF with ``meas_tdata[0]`` moved by one track, also when the DEF is moved with it.
 
 Open items
 ----------

@@ -1,6 +1,25 @@
 Hollyhock-KF releases
 =====================
 
+Release 1.3
+-----------
+
+Release 1.3 of ``hollyhock_kf`` is the build of commit 2beea06, run layout-14, with its views, manifest, sign-off record and layout picture committed at 7d7d1b8. The block is not signed off. Its ``signoff run`` (signoff-L) ends in SIGNOFF FAIL with 27 checks passing, rebuilt failing against release 1.2's Liberty and manifest (the views were then committed from this build) and the rtl check open under its 'tool:' row. The release run, at 7d7d1b8, ends in SIGNOFF FAIL (29 passed; failed: rtl), since a release admits no open item; rebuilt passes 5 of 5 there and record 19 of 19. Every target of the plan, both job targets included, is met.
+
+- ``make signoff`` at 8 threads from a fresh clone of 2beea06 into an empty build folder, with no stage run by hand. Its ``signoff run`` is signoff-L.
+- ``signoff run signoff/hollyhock_kf.toml --release`` on that build at 7d7d1b8.
+
+Against release 1.2:
+
+- The pins are release 1.2's. The floorplan stage places every signal pin from ``flow/pin_plan.tsv``, generated from release 1.2's LEF by ``flow/pin_plan.py``, and the LEF of release 1.3 is byte-identical to release 1.2's (outline, supply pins, signal pins and obstructions).
+- The RTL no longer builds registers that hold one value or drive nothing: 206 such flops went, and the synthesized netlist has 10,405 flops and 67,281 cells (was 10,622 and 69,168). The function and the interface are unchanged; bench, coverage, mutants, gatesim, equiv and rtl on the synthesized netlist pass.
+- 78 clusters of spare cells (1,170 cells, 1.5% of the cell area) stand on a regular grid for metal-only fixes (integration notes, Spare cells).
+- The GDS and SPEF are written without dates, so a rebuild of the same commit gives the same manifest, which sign-off's rebuilt check now compares.
+- Setup +18.0 ps (was +26.8), hold +2.1 ps at FF in shift mode and +8.6 ps in func (was +4.0 in both), IR drop 1.07% VDD and 1.24% VSS (was 1.26% and 1.38%), core_clk insertion 240.3 to 298.0 ps and skew 57.7 ps at SS (was 240.6 to 293.3 and 52.7 ps), port skew 26.1 ps (was 24.6), power 91.2 mW (was 91.3).
+- Clock tree: leaves within 35 um, slow leaves judged after legalization. ECO: hold repaired to 10 ps, and endpoints behind nets that the ECO's own slew repair splits judged on placement estimates (runs/signoff.rst, Signoff-J and Signoff-K).
+
+Open: the rtl check's random runs report differences behind register copies, a fault of the command that signoff/repro/rtl_random_copies reproduces (run again twice with signoff 1.6d on 2026-12-24). ``make rtl_synth`` stands in (README, Closed and open). The delivered views are as listed for release 1.0 below, from this build.
+
 Release 1.2
 -----------
 

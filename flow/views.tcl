@@ -23,21 +23,11 @@ proc rewrite {path first_line {pattern ""} {replacement ""}} {
 }
 
 # LIBERTY OF ONE CORNER
-# A session loads one corner only. With several loaded, the fast view would get the slow clock-to-output.
-# The SRAM has only a typical view, so that view stands in at every corner.
 if {$view_kind ne "layout"} {
-  source $platform_dir/liberty_suppressions.tcl
-  set lib_dir $platform_dir/lib/NLDM
+  source [file dirname [info script]]/liberty_corner.tcl
   set corner $::env(VIEW_CORNER)
   set process [dict get {ss SS tt TT ff FF} $corner]
-  foreach vt $::env(VT_FLAVOURS) {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-  }
-  read_liberty $lib_dir/fakeregfile_128x64.lib
+  read_corner_liberty $process
 }
 
 read_db $::env(VIEW_DB)

@@ -215,7 +215,7 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - 0 (router, and deck in 50 of 247 windows)
      - 13,573 (60%)
      - signoff.rst, closure.rst
-   * - layout-11 (run of record)
+   * - layout-11 (release 1.2)
      - 3dd2d85, scripts of d941536 (rtl_synth step), clean make signoff at 8 threads
      - GDS, ECO, views and sign-off; byte-identical database to layout-10
      - yes
@@ -237,3 +237,47 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      -
      - 12,772 (57%)
      - pins.rst
+   * - spare-1
+     - 3dd2d85 (layout-11's synthesis, floorplan and grid), spare cells added, place and ECO at 4 threads
+     - GDS and ECO; sign-off checks on the final database, not the full run
+     - yes
+     - -15.9 (place), +28.4 (sign-off)
+     - -185.2 (place), 0
+     - +4.2 (sign-off, FF, both modes)
+     - 0
+     - 0 (router)
+     - 12,933 (57%, place)
+     - spare_cells.rst
+   * - layout-12
+     - RTL without idle registers, pins from the pin plan, spare cells; scripts of f6e06e7, clean make signoff at 8 threads
+     - GDS, ECO, views and sign-off
+     - yes
+     - -28.7 (place), +21.0 (sign-off)
+     - -413.0 (place), 0
+     - -0.4 (sign-off, FF, SRAM bank 2 write enable)
+     - 0
+     - 0 (router, and deck in 50 of 247 windows)
+     - 13,562 (60%)
+     - signoff.rst
+   * - layout-13
+     - as layout-12; scripts of e2fedd3 (leaves within 35 um, leaf slew on legal places, ECO hold to 10 ps), clean make signoff at 8 threads
+     - GDS, ECO, views and sign-off
+     - yes
+     - -28.7 (place), +18.0 (sign-off)
+     - -413.0 (place), 0
+     - -0.6 (sign-off, FF, SRAM bank 2 write enable)
+     - 0
+     - 0 (router, and deck in 50 of 247 windows)
+     - 13,552 (60%)
+     - signoff.rst
+   * - layout-14 (release 1.3, run of record)
+     - as layout-12; scripts of 2beea06 (ECO judges split nets on estimates), clean make signoff at 8 threads
+     - GDS, ECO, views and sign-off; identical to layout-13 up to the ECO
+     - yes
+     - -28.7 (place), +18.0 (sign-off)
+     - -413.0 (place), 0
+     - +2.1 (sign-off, shift FF), +8.6 (func FF)
+     - 0
+     - 0 (router, and deck in 50 of 247 windows)
+     - 13,553 (60%)
+     - signoff.rst

@@ -108,4 +108,25 @@ The mutant draw moved with the RTL. Three survivors are those of release 1.2 (``
 
 The line is unchanged. The mutant forces bit 23 into the third normalisation level's zero test, which only decides a shift when bits 26 to 23 of W are all zero. A W in range has bit 25 or 26 set, and a prediction with W out of range is dropped, so no bench can see it. The caught count fell from 27 to 26 of 30, which meets the bar. The bench is locked and was left as it is. The two control survivors are those of release 1.2.
 
-Not run: placement, routing and the full sign-off. Register copies, scan chains and pin positions follow from the netlist, so the next layout must be built and signed off from this RTL.
+Layout
+------
+
+Layout-14 (signoff-L in runs/signoff.rst), the run of record of release 1.3, is the first layout signed off from this RTL. It also carries the fixed pins and the spare cells, so the placed cells and the power below hold those changes too. Release 1.2's figures come from layout-11 (signoff-I). Power is sign-off's, on the workload at TT, by its groups.
+
+=======================================================  ==========================  ==========================
+figure                                                   release 1.2 (layout-11)     release 1.3 (layout-14)
+=======================================================  ==========================  ==========================
+registers of the synthesized netlist                     10,622                      10,405
+synthesized cells                                        69,168                      67,281
+logic cells (sign-off, buffers and ties aside)           65,896                      64,094
+placed cells (sign-off)                                  76,676                      76,564, 1,170 spares among them
+scan flops per chain (``make check``)                    966 and 967 (11,594)        948 and 949 (11,378), 156 spare flops on no chain
+register copies (``make fanout``)                        972 of 548 registers        973 of 532 registers
+power, SRAMs                                             65.46 mW                    65.46 mW
+power, clock network                                     11.38 mW                    11.54 mW
+power, registers                                         10.03 mW                    9.81 mW
+power, logic                                             4.49 mW                     4.41 mW
+power, in all                                            91.35 mW                    91.22 mW
+=======================================================  ==========================  ==========================
+
+The synthesized registers fell by 217 (above), and the scan flops of the layout by 216, with one register copy more. The registers' power fell by 0.22 mW and the logic's by 0.08 mW. The clock network's rose by 0.17 mW. The spare flops add no clock load, since their clock pins are tied low. The tree stage changed between the two layouts (leaves within 35 um, leaf slew judged on legal places; runs/signoff.rst, Signoff-J), and the rise was not traced further, so the clock power that the removed flops saved is not separable in these runs.

@@ -214,3 +214,8 @@ placed cells (sign-off)                                     76,676              
 ==========================================================  ==========================  ==========================
 
 The worst hold path at FF in shift mode runs from ``u_coeff/snapshot[4]`` into the ring clock's ``u_ring_node/counter_copy[4]``, a path between the clocks that the constraints time in shift mode. The rtl check's random item read 38 differences behind register copies (``u_splat.u_skid.out_data[88]`` in cycle 0, ``u_predict.u_recip.correction_base[0]`` in cycle 6), the listed fault of the command. ``make rtl_synth`` passed 7 of 7. Equiv passed 6 of 6, gatesim 24 of 24, DRC clean in the 50 windows drawn, LVS clean (0 of 76,118 nets open), mutants 26 of 30 and 18 of 20, coverage 99.5% of lines and 98.8% of branches. The integration check passed 21 of 21, with 231 of 231 signal pins equal to the pin plan.
+
+The release run, ``signoff run signoff/hollyhock_kf.toml --release`` on layout-14's build at 7d7d1b8, ended in ``SIGNOFF FAIL hollyhock_kf (not signed off): 29 passed; failed: rtl; not applicable: frozen, antenna, levels, faults``. The rtl item is the listed random-run failure, which a release run counts as failed. ``rebuilt`` passed 5 of 5, the LEF, the three Liberty files and the manifest (GDS, netlists, SPEF, SDC and scan order) equal to the committed ones, and ``record`` compared the run's figures with ``runs/signoff.csv`` (19 of 19). Its figures equal signoff-L's::
+
+    figures: ... synth_cells=67281 ... cell_area_um2=11203 wire_length_um=3.6681e+05 power_mw=91.216 period_ns=0.889 setup_slack_ns=0.018022 hold_slack_ns=0.002149 timed_endpoints=47248 exceptions=11 excepted_endpoints=1300
+    SIGNOFF FAIL hollyhock_kf (not signed off): 29 passed; failed: rtl; not applicable: frozen, antenna, levels, faults
