@@ -43,7 +43,7 @@ Closed:
 - The flow from synthesis to GDS in our own stages: synthesis that keeps every RTL register as a flip-flop of its own, floorplan with the signal pins placed from the pin plan, grid (M7 pairs over each SRAM, M8 every 5.4 um, M9 mesh), scan (12 chains of 948 and 949 flops, two lockup latches, reordered by clock leaf after the tree), a scan-enable buffer tree at placement, register copies for fanout, spare cells, placement, a clock tree with our own trunk and a spacing-only trunk rule, clock gates copied into each SRAM channel that holds their registers, the ring clock matched to the core clock, slow leaves split on legal places, hold repaired in both modes before routing, global and detailed routing, fill, extraction, GDS, and an ECO that mends both modes from a shift session's list and routes from the guides.
 - Every class of the first sign-off misses (shift hold, scan-in hold buffers, scan-enable slew, clock pin slew, IR drop, the trunk rule, ECO routing), the misses of release 1.0 (clock skew, and the rtl check's unpaired registers) and release 1.1's register fanout miss. runs/closure.rst has the cause, fix and figures of each. The misses on the way to release 1.3 (skew and clock pin slew on layout-12, and ECO hold at one SRAM write enable on layouts 12 and 13, where the ECO timed a net split by its own repair on the old route's parasitics) are in runs/signoff.rst, Signoff-J and Signoff-K.
 - Hand-off views from the final database (`make views`), with the integration check passing 21 of 21, and the LEF and Liberty committed in `views/`. The GDS and SPEF are written without dates, so a rebuild gives the same sums, and sign-off's rebuilt check compares `views/MANIFEST` too. Two runs of the ECO on one routed database gave a byte-identical database and SPEF (runs/signoff.rst, Signoff-L).
-- Own sign-off scripts, each seen failing once (runs/own_checks.rst): floorplan and scan targets, the pin plan, register fanout, SLVT share, insertion and skew over every sink, scan shift through every chain, four-state reset, the rtl check on the synthesized netlist, and idle registers. All pass in the run of record.
+- Own sign-off scripts, each seen failing once (runs/own_checks.rst, and runs/pins.rst for the pin plan): floorplan and scan targets, the pin plan, register fanout, SLVT share, insertion and skew over every sink, scan shift through every chain, four-state reset, the rtl check on the synthesized netlist, and idle registers. All pass in the run of record.
 - Signal pins are fixed at release 1.2's positions from a table generated from that release's LEF (`flow/pin_plan.tsv`), so they no longer move with the netlist. The floorplan stage, `make check` and the integration check each hold the pins to it (runs/pins.rst), and release 1.3's LEF is byte-identical to release 1.2's.
 - The RTL no longer builds registers that hold one value or drive nothing. Release 1.2's synthesized netlist had 206 such flops, and release 1.3's has none, with 10,405 flops and 67,281 cells (runs/idle_registers.rst, with the layout figures before and after). `make idle_registers` checks this on every synthesis.
 - Spare cells for metal-only fixes: 78 clusters of 14 cells and a tie cell on a regular grid, 1,170 cells and 1.5% of the cell area, fixed in place, off the scan chains and the register copies (doc/integration.rst, Spare cells; runs/spare_cells.rst).
