@@ -98,6 +98,11 @@ CELL_GDS     := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220
 # $(1) log name
 FINAL_VIEWS = \
   $(OPENROAD_RUN) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log; \
+  $(call FINAL_STREAM,$(1))
+
+# Timing reports, GDS and SPEF dates of a database that the final stage or a metal fix wrote
+# $(1) log name
+FINAL_STREAM = \
   for mode in func shift; do \
     TIMING_MODE=$$mode $(OPENROAD_RUN) flow/final_timing.tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1)_timing_$$mode.log; \
   done; \
@@ -219,6 +224,7 @@ check_views:
 # the final netlist equal to it.
 RTL_SYNTH_NETLIST ?= $(FLOW_DIR)/1_synth.v
 RTL_SYNTH_DIR     ?= $(FLOW_DIR)/rtl_synth
+RTL_SYNTH_CONFIG  ?= signoff/hollyhock_kf.toml
 
 .PHONY: rtl_synth
 
@@ -228,7 +234,7 @@ rtl_synth:
 	cp $(RTL_SYNTH_NETLIST) $(RTL_SYNTH_DIR)/1_synth.v
 	SYNTH_NETLIST=$(RTL_SYNTH_DIR)/1_synth.v SYNTH_DB=$(RTL_SYNTH_DIR)/6_final.odb \
 	  openroad -no_init -no_splash -exit flow/synth_db.tcl > $(RTL_SYNTH_DIR)/synth_db.log 2>&1
-	signoff run signoff/hollyhock_kf.toml --only rtl -D flow=$(RTL_SYNTH_DIR) --out $(RTL_SYNTH_DIR)/signoff \
+	signoff run $(RTL_SYNTH_CONFIG) --only rtl -D flow=$(RTL_SYNTH_DIR) --out $(RTL_SYNTH_DIR)/signoff \
 	  | tee $(RTL_SYNTH_DIR)/signoff.log
 	grep -q '^PASS  rtl ' $(RTL_SYNTH_DIR)/signoff.log
 
@@ -263,3 +269,89 @@ reset_sim:
 	  echo "FAIL compile error, see $(SIM_DIR)/reset/compile.log"; echo "0 passed, 1 failed"; exit 1; }
 	vvp -n $(SIM_DIR)/reset/reset_sim.vvp | tee $(SIM_DIR)/reset/reset_sim.log
 	@grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(SIM_DIR)/reset/reset_sim.log | tail -n 1 | grep -q ' 0 failed$$'
+
+# REVISION A1
+# A metal-only fix on A0's final database, the one that A0's sign-off reads. The patches in eco/a1/ are applied
+# to a copy of the sources, whose RTL is synthesized with A0's settings as the reference netlist for equiv. The
+# fix rewires spare cells and reroutes only the nets that it touches, in a flow folder of its own. A1's own
+# checks run from the copy, whose scripts count a spare flop in use as a functional flop.
+A1_DIR      := build/a1
+A1_SOURCE   := $(A1_DIR)/src
+A1_FLOW_DIR := $(A1_DIR)/flow
+A1_PATCHES   = $(sort $(wildcard eco/a1/*.patch))
+A1_COPIED   := Makefile design.json rtl sim tb model tests constraints flow scripts
+A1_MAKE      = $(MAKE) --no-print-directory -C $(A1_SOURCE) FLOW_DIR=$(abspath $(A1_FLOW_DIR)) NUM_CORES=$(NUM_CORES)
+
+.PHONY: a1_source a1_synth a1 a1_fix a1_views a1_checks
+
+# The cases are written again by the patched model, and A1's design.json names the copy.
+a1_source:
+	rm -rf $(A1_SOURCE)
+	mkdir -p $(A1_SOURCE)
+	cp -r $(A1_COPIED) $(A1_SOURCE)/
+	for patch in $(A1_PATCHES); do patch -p1 -s -d $(A1_SOURCE) < $$patch; done
+	rm -rf $(A1_SOURCE)/tests/cases
+	cd $(A1_SOURCE) && python3 model/make_cases.py tests/cases
+	python3 eco/a1/design_json.py design.json $(A1_SOURCE) > $(A1_DIR)/design.json
+
+a1_synth: a1_source
+	$(MAKE) --no-print-directory synth FLOW_DIR=$(A1_FLOW_DIR) RTL_FILES="$$(ls $(A1_SOURCE)/rtl/*.sv | tr '\n' ' ')"
+
+a1: eco a1_synth
+	$(MAKE) --no-print-directory a1_fix FLOW_DIR=$(A1_FLOW_DIR) A0_FLOW_DIR=$(FLOW_DIR)
+
+A0_FLOW_DIR   ?= build/flow
+A1_FIX_INPUTS  = eco/a1/metal_fix.tcl flow/stage.tcl flow/libraries.tcl constraints/func.sdc constraints/shift.sdc \
+                 flow/final_timing.tcl flow/fixed_dates.py $(A0_FLOW_DIR)/eco.hash
+
+a1_fix:
+	$(call stage,a1_fix,$(A1_FIX_INPUTS),$(VT_FLAVOURS),$(FLOW_DIR)/6_final.odb,\
+	  A0_DB=$(abspath $(A0_FLOW_DIR))/6_final.odb $(OPENROAD_RUN) eco/a1/metal_fix.tcl 2>&1 | tee $(FLOW_DIR)/logs/a1_fix.log; \
+	  $(call FINAL_STREAM,a1_final))
+
+# The views run from the copy, whose view script counts the spare flop in use. The manifest is written again from
+# here, so that it names its files from the project's root.
+a1_views:
+	$(A1_MAKE) views
+	$(PYTHON_EXE) flow/view_manifest.py --design hollyhock_kf --gds $(A1_FLOW_DIR)/6_final.gds \
+	  --views $(A1_FLOW_DIR)/views --output $(A1_FLOW_DIR)/views/MANIFEST
+
+# The project's own checks on A1's database, as they run on A0's
+a1_checks:
+	$(A1_MAKE) idle_registers IDLE_NETLIST=$(abspath $(A1_FLOW_DIR))/1_synth.v IDLE_DIR=$(abspath $(A1_DIR))/idle_registers
+	$(A1_MAKE) fanout FANOUT_DB=$(abspath $(A1_FLOW_DIR))/6_final.odb
+	$(A1_MAKE) vt_share VT_DB=$(abspath $(A1_FLOW_DIR))/6_final.odb
+	$(A1_MAKE) clock_report CLOCK_DB=$(abspath $(A1_FLOW_DIR))/6_final.odb
+	$(A1_MAKE) scan_sim SCAN_DB=$(abspath $(A1_FLOW_DIR))/6_final.odb SIM_DIR=$(abspath $(A1_DIR))/simchecks
+	$(A1_MAKE) reset_sim SIM_DIR=$(abspath $(A1_DIR))/simchecks
+
+# A1's bench and cases on A0's RTL. The REVISION read and the update case's gate-0 frame must fail there, so the
+# target passes only when the bench fails.
+.PHONY: a1_bench_on_a0
+a1_bench_on_a0: a1_source
+	mkdir -p build/a1_on_a0
+	python3 eco/a1/design_json.py design.json $(A1_SOURCE) --a0-rtl > build/a1_on_a0/design.json
+	signoff run signoff/hollyhock_kf_a1.toml --only design,bench -D a1=build/a1_on_a0 --out build/a1_on_a0/signoff \
+	  | tee build/a1_on_a0/signoff.log || true
+	grep -q '^FAIL  bench ' build/a1_on_a0/signoff.log
+	grep -c 'BENCH FAIL' build/a1_on_a0/signoff/bench/*.log | grep -v ':0$$' | sed 's|.*/run\.|failed run |'
+
+# A1's layout with each spare cell in use marked
+.PHONY: a1_picture
+a1_picture:
+	PICTURE_DB=$(abspath $(A1_FLOW_DIR))/6_final.odb PICTURE_DEF=$(abspath $(A1_FLOW_DIR))/reports/layout.def \
+	  PICTURE_USED=$(abspath $(A1_FLOW_DIR))/reports/a1_spares.txt PICTURE_SPARES=$(abspath $(A1_FLOW_DIR))/reports/layout_spares.txt \
+	  openroad -no_init -no_splash -exit eco/a1/picture.tcl
+	$(PYTHON_EXE) flow/picture.py $(A1_FLOW_DIR)/reports/layout.def $(A1_FLOW_DIR)/reports/a1_layout.png \
+	  $(A1_FLOW_DIR)/reports/layout_spares.txt
+
+# Setup and hold at the rewired pins, on A0's database and on A1's, in both modes at SS and FF
+.PHONY: a1_endpoints
+a1_endpoints:
+	for mode in func shift; do \
+	  for flow in $(FLOW_DIR) $(A1_FLOW_DIR); do \
+	    ENDPOINT_DB=$$flow/6_final.odb ENDPOINT_SPEF=$$flow/6_final.spef ENDPOINT_MODE=$$mode \
+	      ENDPOINT_LIST=$(A1_FLOW_DIR)/reports/a1_endpoints.txt $(OPENROAD_RUN) eco/a1/endpoints.tcl \
+	      | sed -n "s|^ENDPOINT|ENDPOINT $$flow|p"; \
+	  done; \
+	done | tee $(A1_FLOW_DIR)/reports/a1_endpoints.rpt

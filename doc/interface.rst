@@ -3,6 +3,8 @@ Hollyhock-KF interface
 
 This note specifies what is seen at the ports and registers of ``hollyhock_kf``, fully enough to verify the block from outside. The arithmetic behind the posteriors and counters is in the Hollyhock-KF specification.
 
+The behaviour described is that of revision A1 (release 1.4). Revision A0 (release 1.3) differs only in the gate rule and the ``REVISION`` register, and each difference is stated where the rule is given.
+
 Ports
 -----
 
@@ -103,11 +105,12 @@ address     name            access  contents
 ==========  ==============  ======  ================================================================
 0x00        ``ID``          R       16'h4B46
 0x01        ``CONTROL``     R/W     write bit 0 = 1: commit. Read: bit 0 commit pending, bit 1 acknowledge seen
+0x02        ``REVISION``    R       16'h0001 on A1: bits 7:4 base-layer revision (0 = A), bits 3:0 metal revision (1). Unmapped on A0
 0x10-0x1F   ``TRANSFORM``   R/W     shadow ``a[0][0] a[0][1] a[0][2] t[0] ... b[0] b[1] b[2] b[3]``
 0x20        ``ORIGIN``      R/W     shadow ``origin`` [11:0]
 0x21        ``STRIDE``      R/W     shadow ``stride`` [11:0]
 0x22        ``HEIGHT``      R/W     shadow ``height`` [11:0]
-0x23        ``GATE``        R/W     shadow ``gate`` [15:0]
+0x23        ``GATE``        R/W     shadow ``gate`` [15:0], Q8.8. 0 turns the gate off (Gate)
 0x24        ``Q11``         R/W     shadow ``q11`` [11:0]
 0x25        ``Q22``         R/W     shadow ``q22`` [11:0]
 0x26        ``P22_INIT``    R/W     shadow ``p22_init`` [11:0]
@@ -127,6 +130,15 @@ address     name            access  contents
 ==========  ==============  ======  ================================================================
 
 The counters at 0x30 to 0x3A count events between two frame starts and saturate at 65535. An event in the cycle of a swap, and a frame start's own wait, count in the frame that is ending. At each frame start the block copies them into a snapshot and clears them. The ring reads a copy of that snapshot, taken when the ring node sees the frame start's acknowledge. So after the acknowledge of frame F's start, the registers hold the counts of frame F - 1 (and ``FRAMES`` the number of frames started before frame F).
+
+On A0, 0x02 is unmapped, so a read of it is forwarded unchanged with ``done`` clear. A write to 0x02 is refused on both revisions (forwarded unchanged, ``done`` clear). Software tells the revisions apart by a read of 0x02, which A1 answers with ``done`` set and 16'h0001.
+
+Gate
+~~~~
+
+A measurement with confidence above 0 that meets an occupied entry updates the track if it passes the gate of the active coefficient set, and otherwise restarts it and is counted in ``GATE_FAIL``. A non-zero gate passes when ``16*y*y <= gate*S``, with the innovation ``y`` and its variance ``S`` as the Hollyhock-KF specification defines them (Update). A gate of 0 turns the gate off. Every such measurement then updates its track, and ``GATE_FAIL`` does not count. The outcomes of confidence 0 and of an empty entry do not depend on the gate.
+
+On A0 a gate of 0 passes only ``y = 0``, so nearly every track restarts and ``GATE_FAIL`` counts each restart.
 
 Coefficient swap
 ~~~~~~~~~~~~~~~~

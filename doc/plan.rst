@@ -7,6 +7,8 @@ The block is time-shared across the front 8 MP stereo pair and two 3 MP surround
 
 The ports, registers, stream framing and reset behaviour are specified in the interface document (Hollyhock-KF interface). This document gives the arithmetic, the pipelines, the window schedule, the clocks and the floorplan. The Python reference model (``model/``) implements the arithmetic below exactly and is the reference for every bit of every posterior and counter.
 
+This document describes revision A1 (release 1.4) and states where revision A0 (release 1.3) differs. The model in ``model/`` is A0's, and A1 is checked against a patched copy of it (Revisions).
+
 Numbers and rounding
 --------------------
 
@@ -65,7 +67,7 @@ name                  width   format
 ``origin``            12      column of the frame's first stripe, whole px
 ``stride``            12      column step from one stripe to the next, whole px
 ``height``            12      stripe height in rows, 1 to 4095 (0 means 4096)
-``gate``              16      unsigned, 8 fraction bits (Q8.8), gate threshold in sigma squared
+``gate``              16      unsigned, 8 fraction bits (Q8.8), gate threshold in sigma squared, 0 turns the gate off
 ``q11``, ``q22``      12      unsigned, process noise, 1/16 px squared
 ``p22_init``          12      unsigned, rate variance of a restarted track
 ``epoch_current``     1       epoch bit written into this frame's live tracks
@@ -138,7 +140,7 @@ Each measurement meets the window entry at its row and column. Let ``(dp, v, p11
 
 #. No match (``c = 0``): if the entry is occupied and its age is above 0, the track coasts and the posterior is the entry with ``age - 1`` and ``epoch = epoch_current``. Otherwise the posterior is dead: every field zero and ``epoch = not epoch_current``, so that the next frame ignores it. Both are counted as no match.
 #. Empty entry: the track restarts from the measurement (counted as an empty restart).
-#. Gate: ``y = z - dp`` and ``S = p11 + R[c]``. The gate passes if ``16*y*y <= gate*S``. A failed gate restarts the track (counted as a gate failure).
+#. Gate: ``y = z - dp`` and ``S = p11 + R[c]``. A non-zero gate passes if ``16*y*y <= gate*S``, and a gate of 0 always passes. A failed gate restarts the track (counted as a gate failure). On A0 a gate of 0 keeps the comparison and passes only ``y = 0``.
 #. Otherwise the track is updated.
 
 Restart::
@@ -242,7 +244,7 @@ Clocks, resets and test
 - Each reset is asynchronous at its pin, synchronised into its own clock by ``kf_sync``, and distributed as a synchronous reset through a tree of registers, each driving at most 24 sinks. No flop has an asynchronous reset, so every flop can be a scan flop.
 - Port handshake registers close first and open last. They take the reset straight from the synchroniser when it asserts, and are released only after the last level of the reset tree has released. The interface document gives the edges.
 - Modes: ``func`` (both clocks at speed, ``scan_en`` and ``test_mode`` at 0) and ``shift`` (both clocks at 10 ns from one tester source, in phase, ``scan_en`` and ``test_mode`` at 1).
-- Full scan in 12 chains balanced to one flop, inserted after placement by our own script. After the clock tree each chain is reordered by clock leaf, with the same flops, ends and lockup latches, so that few scan-in pins see a clock from another leaf. ``scan_en`` has a buffer tree of its own, built at placement (at most 20 SE pins a leaf buffer, repeated trunks into the SRAM band). The scan flop (SDFH) has only an inverted output, so chains invert along their length. A chain that passes from one clock to the other does so through a lockup latch. No chain ends on a synchroniser's first stage. Spare flops are left off the chains.
+- Full scan in 12 chains balanced to one flop, inserted after placement by our own script. After the clock tree each chain is reordered by clock leaf, with the same flops, ends and lockup latches, so that few scan-in pins see a clock from another leaf. ``scan_en`` has a buffer tree of its own, built at placement (at most 20 SE pins a leaf buffer, repeated trunks into the SRAM band). The scan flop (SDFH) has only an inverted output, so chains invert along their length. A chain that passes from one clock to the other does so through a lockup latch. No chain ends on a synchroniser's first stage. Spare flops are left off the chains until a fix puts one to use (Revisions).
 - Register fanout is held to 24 sinks, counted through buffers and inverters, by copies made after global placement rather than in the RTL. A register whose output reaches more than 20 sinks gets copies next to its loads, at most 16 sinks each, with an inverter per copy where the loads took the inverted output. Synchroniser stages are never copied. The copies join the scan chains like any other flop.
 - Clock gating: ``kf_clock_gate`` on each pipeline stage's data registers, enabled by the stage's valid (and the predictor's advance), and on the coefficient banks. Every gate takes ``test_mode`` on its test enable.
 
@@ -264,3 +266,13 @@ Clock tree
 Each clock is built in two parts. The top is our own: a BUFx16f root at the pin, a trunk with a repeater every 90 um to the centre of the clock's gates and flops (weighted by the flops behind each gate), one branch buffer per quadrant, and one tap buffer for each 30 um square of a quadrant's loads. Every clock gate hangs directly on its square's tap, so the gates are at the first level below the trunk. The square's ungated flops sit behind one buffer of their own on the same tap, which matches the gate's delay. Each SRAM gets a buffer beside its clock pins, fed from the nearest tap, so the SRAMs are clocked from the register tree. ``ring_clk`` gets the same top from the east edge, with one quadrant and one tap.
 
 The trunk, centre and branch nets carry a double-width, double-spacing rule and are routed on M6 and M7. Below the taps, the tree builder makes a tree for every gated and ungated leaf net, and those are routed with the signals. The builder balances each listed net on its own but not the nets against each other, so a balancing loop follows. Branches whose latest sink arrives after 330 ps are moved up a level, and a delay buffer goes ahead of a branch whose earliest sink is more than 60 ps before the clock's latest sink, provided its own latest sink stays 40 ps clear of that. Port budgets are then taken from the built tree (the SDC is read again with propagated clocks), and setup and hold are repaired at both corners.
+
+Revisions
+---------
+
+Release 1.3 is revision A0, the base layers. Release 1.4 is revision A1, a metal-only fix on A0's base layers, built from spare cells. It makes two functional changes: a gate of 0 turns the gate off (Update), and the ring maps a read-only ``REVISION`` register at 0x02 that reads 16'h0001 (Hollyhock-KF interface, Registers). A0's RTL, model, cases and testbench stay as they are. A1's changes to them are patches applied to a copy, and the fix itself is a script on A0's final database.
+
+- Gate off. ``kf_update`` tests its local copy of the gate (``gate_local``, 16 registers, static within a frame) for zero and ORs the result into the gate pass bit at stage 6 of its delay line, ``gate_pass[6] <= gate_pass[5] | (gate_local == 0)``. The term goes into the delay line because the stage-4 compare has the tight timing and the delay line has time to spare.
+- ``REVISION``. ``kf_ring_node`` gets a select register of its own, ``select[38]``, loaded at the header on the select registers' gated clock like ``select[0..37]``. In the data phase it is read into bit 0 of the read value, the only bit of 16'h0001 that is set.
+
+The select register is a spare flop. Its clock pin moves from the cluster's tie to the select registers' clock gate, and like every functional flop it is scanned. It joins scan chain 3 between two ring-clock flops, so on A1 chains 3, 8 and 9 hold 949 flops and the other nine 948. A0's scan, view and fanout scripts skip every ``spare_*`` flop by name. A1's copy of them counts a spare flop whose clock pin is no longer on its tie cell as a functional flop (Plan review, R14).
