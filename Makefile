@@ -336,6 +336,17 @@ a1_bench_on_a0: a1_source
 	grep -q '^FAIL  bench ' build/a1_on_a0/signoff.log
 	grep -c 'BENCH FAIL' build/a1_on_a0/signoff/bench/*.log | grep -v ':0$$' | sed 's|.*/run\.|failed run |'
 
+# Sinks of each register that gains a load in the fix, on A0's database and on A1's, and the clock arrival of the
+# spare flop in use against select[0]
+.PHONY: a1_loads
+a1_loads:
+	rm -f $(A1_FLOW_DIR)/reports/a1_load_registers.txt
+	for flow in $(A1_FLOW_DIR) $(FLOW_DIR); do \
+	  LOADS_DB=$$flow/6_final.odb LOADS_SPEF=$$flow/6_final.spef LOADS_USED=$(A1_FLOW_DIR)/reports/a1_spares.txt \
+	    LOADS_REGISTERS=$(A1_FLOW_DIR)/reports/a1_load_registers.txt $(OPENROAD_RUN) eco/a1/loads.tcl \
+	    | sed -n "s|^\(LOADS\|CLOCK\)|& $$flow|p"; \
+	done | tee $(A1_FLOW_DIR)/reports/a1_loads.rpt
+
 # A1's layout with each spare cell in use marked
 .PHONY: a1_picture
 a1_picture:
