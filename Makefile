@@ -344,7 +344,7 @@ a1_loads:
 	for flow in $(A1_FLOW_DIR) $(FLOW_DIR); do \
 	  LOADS_DB=$$flow/6_final.odb LOADS_SPEF=$$flow/6_final.spef LOADS_USED=$(A1_FLOW_DIR)/reports/a1_spares.txt \
 	    LOADS_REGISTERS=$(A1_FLOW_DIR)/reports/a1_load_registers.txt $(OPENROAD_RUN) eco/a1/loads.tcl \
-	    | sed -n "s|^\(LOADS\|CLOCK\)|& $$flow|p"; \
+	    | sed -n -E "s#^(LOADS|CLOCK)#& $$flow#p"; \
 	done | tee $(A1_FLOW_DIR)/reports/a1_loads.rpt
 
 # A1's layout with each spare cell in use marked
