@@ -71,17 +71,17 @@ The plan and the sign-off limits were reviewed before design work by readers who
      - The ``update`` case's gate-0 frame and the testbench's ring noise check A0's behaviour exactly where A1 changes it. On A1 the gate-0 frame expects restarts and ``GATE_FAIL`` 175 where the design updates and counts none, and the noise reads unmapped addresses, 0x02 among them, and expects ``done`` clear.
      - high
      - In A1's copy the ``update`` case is generated again from the patched model, so its gate-0 frame expects updates and ``GATE_FAIL`` 0. Besides y = 0, 1 and -1 the frame gains innovations that fail every non-zero gate, so it tells a gate turned off from a wide one. The testbench's map of mapped addresses gains 0x02 with 16'h0001.
-     - ``test=stream`` on the ``update`` case on A1, in the release 1.4 sign-off run
+     - ``test=stream`` on the ``update`` case on A1, in signoff-N, the A1 sign-off run of release 1.4 (a1-2)
    * - R13
      - The testbench already has twelve runs, the most that ``signoff`` takes, so the new checks can't have runs of their own.
      - medium
      - The ``REVISION`` check runs at the end of every run, next to the final ``ID`` read.
-     - all twelve A1 testbench runs, in the release 1.4 sign-off run
+     - all twelve A1 testbench runs, in signoff-N, the A1 sign-off run of release 1.4 (a1-2)
    * - R14
      - A spare flop put to use must join a chain, but A0's scripts skip ``spare_*`` by name: the ``scan_spares`` item of ``make check``, the scan netlist's flop count that the scan testbench compares, the chain count of the views and the fanout check. The ``REVISION`` select flop on chain 3 fails the first two and is left out of the others.
      - medium
      - A patch in ``eco/a1/``, applied to A1's copy, counts a spare flop whose clock pin is no longer on its tie cell as a functional flop.
-     - A1's scan shift simulation and views, in the release 1.4 sign-off run
+     - A1's scan shift simulation and views, in signoff-N, the A1 sign-off run of release 1.4 (a1-2)
    * - R15
      - A write to 0x02 is refused on A0 and A1 alike (forwarded unchanged, ``done`` clear), so a check built on the write alone passes on A0's RTL and can't tell the revisions apart.
      - medium
@@ -91,4 +91,4 @@ The plan and the sign-off limits were reviewed before design work by readers who
      - ``make rtl_synth`` names A0's sign-off configuration, whose design names A0's RTL, so it can't stand in for A1's rtl check.
      - medium
      - The configuration is a variable of the target (``RTL_SYNTH_CONFIG``), and ``make signoff`` runs the target a second time with A1's configuration on A1's reference netlist.
-     - the ``a1_rtl_synth`` step of ``make signoff``, in the release 1.4 sign-off run
+     - the ``a1_rtl_synth`` step of ``make signoff``, in signoff-N, the A1 sign-off run of release 1.4 (a1-2)

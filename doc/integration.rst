@@ -3,7 +3,7 @@ Hollyhock-KF integration notes
 
 ``hollyhock_kf`` is one flat hard macro in ASAP7. It runs ``core_clk`` at 1.125 GHz (889 ps at SS) and the register ring on ``ring_clk`` at 100 MHz, and it contains eight ``fakeregfile_128x64`` SRAMs in a band along its south edge. These notes give what chip integration needs to place, supply, clock, time and test it. The behaviour at the ports is specified in the Hollyhock-KF interface document, and the design in the Hollyhock-KF specification.
 
-Figures below come from layout-14, the run of record of release 1.3, and its views, unless a run is named. Release 1.3 keeps release 1.2's pins, outline and supply pins: its LEF is byte-identical to release 1.2's.
+Release 1.4 is revision A1 of the block: release 1.3's base layers (revision A0) with a fix in metal only. Its LEF is byte-identical to releases 1.3 and 1.2, and what changes for the SoC is listed under Revision A1 below. Figures come from layout-14, the run of record of release 1.3, and its views, unless a run is named. The metal fix leaves the placement, the clock tree above the leaves and every port path as they were, and A1's own figures are named where they differ.
 
 Views
 -----
@@ -233,7 +233,7 @@ Note that OpenSTA passes no clock edge through a clock gate whose test enable is
 Scan chains
 -----------
 
-Full scan runs in 12 chains, chain N from ``scan_in[N]`` to ``scan_out[N]``. Chains 8 and 9 hold 949 flops and the others 948 each (11,378 in all, layout-14; release 1.2 had 966 and 967, 11,594 in all), reordered by clock leaf after the clock tree. Chain 3 passes into the ring clock's flops and back through two lockup latches (``scan_lockup_0`` and ``scan_lockup_1``), each open while the launching clock is low, so shift works with both clocks in phase.
+Full scan runs in 12 chains, chain N from ``scan_in[N]`` to ``scan_out[N]``. On A1, chains 3, 8 and 9 hold 949 flops and the others 948 each (11,379 in all). On A0 chain 3 held 948 (11,378 in all, layout-14; release 1.2 had 966 and 967, 11,594 in all), reordered by clock leaf after the clock tree. Chain 3 passes into the ring clock's flops and back through two lockup latches (``scan_lockup_0`` and ``scan_lockup_1``), each open while the launching clock is low, so shift works with both clocks in phase.
 
 Each flop's SI takes the previous flop's QN, so the chains invert along their length. ``hollyhock_kf_scan_chains.txt`` gives, for each chain, a header line (chain, scan-in port, scan-out port, flop count, polarity at the scan-out port) and then every flop and latch in shift order with its polarity, which is ``true`` where the cell's input carries the bit as it entered at ``scan_in`` and ``inverted`` otherwise. Names are those of the DEF. ``make views`` traces the chains on the final database from each ``scan_in`` port through SI and QN, hold buffers and lockup latches, and fails if a chain branches, breaks or leaves a scan flop out.
 
@@ -296,7 +296,7 @@ Clock pins and scan
 
 The spare flops' clock pins are tied low with their other inputs, and the clock tree does not reach them. Every pipeline stage has its own clock gate, so a fix that uses a spare flop must connect its clock pin to the gated net of the stage it joins. A tree sink placed in advance would be on the wrong net. Tied, the spares cost no clock power and add no skew. The sign-off command accepts them so: crossings finds no register whose clock can switch without a clock of the SDC, equiv and structure pass with no entry for them, and the early constraint check passes.
 
-The spare flops are left off the scan chains, out of the register copies and out of the register fanout count. Each script finds them by name. ``make check`` reports them under ``scan_spares`` and fails if one is on a chain. The scan simulation leaves them out of its flop count, so a spare on a chain fails its cover line. The tree stage stops with FLW-86 if a chain passes through one.
+On A0 the spare flops are left off the scan chains, out of the register copies and out of the register fanout count. Each script finds them by name. ``make check`` reports them under ``scan_spares`` and fails if one is on a chain. The scan simulation leaves them out of its flop count, so a spare on a chain fails its cover line. The tree stage stops with FLW-86 if a chain passes through one. A fix that puts a spare flop to use patches these scripts in its own copy, so that a spare flop whose clock pin has left its tie counts as a functional flop (Revision A1).
 
 Finding and using them
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -353,6 +353,18 @@ Integration check
 - every stream and ring port at SS against its budget, with ``core_clk`` at 889 ps, 27 ps setup uncertainty and 5 fF on every output.
 
 The neighbouring registers are taken to be clocked within the macro's own clock tree paths: inputs are launched at the late end and outputs captured at the early end, which is more severe than the block's own reference at the mean. It prints a PASS or FAIL line per item and exits with an error on any failure. On layout-10 it passed all 20 items, with the worst port at +52.2 ps (``post_tready``), and on layout-14 all 21, with the worst port at +53.5 ps (``post_tready``) and 231 of 231 signal pins equal to the pin plan. It was seen to fail on a LEF with ``meas_tdata[0]`` moved to the west edge and on a Liberty file with the setup arc of ``state_tvalid`` raised by 500 ps. With the pin plan added, it passes 21 of 21 items on release 1.2's views and fails on a LEF with ``meas_tdata[0]`` moved by one track, also when the DEF is moved with it.
+
+Revision A1
+-----------
+
+Release 1.4 is a metal-only fix on release 1.3's base layers, built from 40 of the 1,170 spare cells (runs/a1_metal_fix.rst). No cell was added, removed, moved or resized, and the sign-off command's frozen check holds the placement, the base layers, the pins and the outline to release 1.3's. For the SoC:
+
+- Ring address 0x02 reads ``REVISION``, 16'h0001 on A1 (base layers A, metal revision 1). On A0 the address is unmapped, so a read comes back with ``done`` clear. A write to it is refused on both. Software tells the revisions apart by that read (Hollyhock-KF interface, Registers).
+- A ``GATE`` of 0 turns the gate off on A1: every measurement with confidence above 0 on an occupied entry updates its track, and ``GATE_FAIL`` does not count. On A0 it passed only a zero innovation (Hollyhock-KF interface, Gate).
+- The LEF is unchanged, byte for byte. The Liberty models are characterized again from A1's database and ``views/MANIFEST`` holds the sums of A1's other views. Release 1.3's manifest stays in ``views/a0/``, and A0's sign-off configuration compares a rebuild of A0 with it.
+- The GDS differs from release 1.3's on M1 to M7 and V1 to V6 only, 13 masks. M8, M9, V7, V8 and the base layers are release 1.3's.
+- Scan chain 3 gains one flop, the spare that holds the ``REVISION`` select, in its ring-clock part. It has 949 flops, and the scan chain file gives the new order. The spare sits on the ring clock's select leaf, so ``ring_clk`` has 658 sinks.
+- 1,130 spare cells remain free for a later fix. The fix drew on nine clusters around the update pipeline and the ring node, and the other 69 are untouched.
 
 Open items
 ----------

@@ -1,6 +1,23 @@
 Hollyhock-KF releases
 =====================
 
+Release 1.4
+-----------
+
+Release 1.4 of ``hollyhock_kf`` is revision A1: release 1.3's base layers (revision A0) with a metal-only fix that turns the gate off at ``GATE`` = 0 and maps a read-only ``REVISION`` register at ring address 0x02 (Hollyhock-KF interface, Registers and Gate). It is the build of commit 76c7288, run layout-15 (A0) and a1-2 (A1), with its views, record and picture committed at 984569d. The block is not signed off.
+
+- ``make signoff`` at 8 threads from a fresh clone of 76c7288 into an empty build folder, with no stage run by hand. It rebuilt A0 (layout-15), whose ``signoff run`` (signoff-M) ends in SIGNOFF OPEN (28 passed; open: rtl), and then A1 on A0's final database (a1-2), whose ``signoff run signoff/hollyhock_kf_a1.toml`` (signoff-N) ends in SIGNOFF FAIL (28 passed; failed: rtl and rebuilt, the latter because it compared release 1.3's Liberty and had no manifest yet; A1's views were then committed from this build).
+- ``signoff run signoff/hollyhock_kf_a1.toml --release`` on that build at 984569d: SIGNOFF FAIL (30 passed; failed: rtl), since a release admits no open item; rebuilt passes 5 of 5 there, frozen 12 of 12 and record 19 of 19.
+
+Against release 1.3:
+
+- A0 rebuilds as release 1.3: A0's configuration compares the rebuilt views with release 1.3's manifest (``views/a0/MANIFEST``, GDS sum included), and rebuilt passes 2 of 2 in signoff-M with every sign-off figure equal to signoff-L's.
+- A1 changes no cell. The frozen check of A1's configuration holds the ports, pins, pin order, outline, placement, base layers and clock tree to A0's final database, with one listed exception, the spare flop that joins the ring clock's select leaf. 40 spare cells are in use. 98 nets were rerouted, on M1 to M7 and V1 to V6 (13 masks), and M8, M9, V7 and V8 are held (runs/a1_metal_fix.rst).
+- The RTL, model, bench and scripts of A1 are patches in ``eco/a1/`` applied to a copy. The patched bench passes its twelve runs on A1's RTL and fails all twelve on A0's (``make a1_bench_on_a0``).
+- Setup +8.7 ps (was +18.0; the worst path now starts at a ``gate_local`` register that the fix loads), hold +2.0 ps at FF in shift mode and +5.7 ps in func (was +2.1 and +8.6), IR drop 1.07% VDD and 1.24% VSS (unchanged), core_clk insertion 240.3 to 298.0 ps and skew 57.7 ps at SS (unchanged), ring_clk 273.6 to 320.5 ps and 46.9 ps over 658 sinks (was 273.3 to 320.2 ps and 46.8 ps over 657), port skew 26.1 ps (unchanged), power 91.1 mW (was 91.2). Register fanout passes, and the registers that gained a load reach 22 sinks at most.
+
+Open: the rtl check's random runs report differences behind register copies, a fault of the command (README, Closed and open). On A1 the random runs read 25 differences behind the same copies, listed in a row of its own. ``make rtl_synth`` stands in for both revisions, on each one's synthesized netlist. The delivered views are as listed for release 1.0 below, from A1's database, with A0's manifest kept in ``views/a0/``.
+
 Release 1.3
 -----------
 

@@ -281,3 +281,36 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - 0 (router, and deck in 50 of 247 windows)
      - 13,553 (60%)
      - signoff.rst
+   * - a1-1 (trial)
+     - A1 patches of 76c7288, metal fix on layout-14's final database at 8 threads
+     - metal fix and detailed route of the touched nets; equiv, slack, electrical, structure and frozen
+     - yes (spare flop on chain 3)
+     - +18.0 (sign-off checks run, unchanged)
+     - 0
+     - +2.1 (shift FF, unchanged)
+     - 0
+     - 0 (router)
+     - 13,553 (60%)
+     - a1_metal_fix.rst
+   * - layout-15 (A0 of release 1.4)
+     - as layout-14; scripts of 76c7288, clean make signoff at 8 threads
+     - GDS, ECO, views and sign-off; every sign-off figure equal to layout-14's, views equal to release 1.3's manifest
+     - yes
+     - -28.7 (place), +18.0 (sign-off)
+     - -413.0 (place), 0
+     - +2.1 (sign-off, shift FF), +8.6 (func FF)
+     - 0
+     - 0 (router, and deck in 50 of 247 windows)
+     - 13,553 (60%)
+     - signoff.rst
+   * - a1-2 (release 1.4, run of record)
+     - A1 patches of 76c7288, metal fix on layout-15's final database, same make signoff
+     - metal fix, A1 checks, views and sign-off
+     - yes (spare flop on chain 3)
+     - +8.7 (sign-off)
+     - 0
+     - +2.0 (shift FF), +5.7 (func FF) (sign-off)
+     - 0
+     - 0 (router, and deck in 50 of 247 windows)
+     - 13,553 (60%)
+     - a1_metal_fix.rst

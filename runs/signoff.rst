@@ -219,3 +219,27 @@ The release run, ``signoff run signoff/hollyhock_kf.toml --release`` on layout-1
 
     figures: ... synth_cells=67281 ... cell_area_um2=11203 wire_length_um=3.6681e+05 power_mw=91.216 period_ns=0.889 setup_slack_ns=0.018022 hold_slack_ns=0.002149 timed_endpoints=47248 exceptions=11 excepted_endpoints=1300
     SIGNOFF FAIL hollyhock_kf (not signed off): 29 passed; failed: rtl; not applicable: frozen, antenna, levels, faults
+
+Signoff-M and signoff-N: release 1.4, A0 and A1
+-----------------------------------------------
+
+One clean ``make signoff`` of 76c7288 at 8 threads from a fresh clone into an empty build link built A0 (layout-15) and then A1 on A0's final database (a1-2), with no stage run by hand. It took 2 h 23 min, and its script ended ``16 passed, 0 open, 1 failed``, the failure being A1's sign-off run.
+
+Signoff-M, A0's run, ended in ``SIGNOFF OPEN hollyhock_kf (not signed off): 28 passed; open: rtl``. Every figure equals signoff-L's on layout-14, and ``rebuilt`` passed 2 of 2: the LEF, and release 1.3's manifest in ``views/a0/MANIFEST``, whose sums cover the GDS, both netlists, the SPEF, the SDC files and the scan order. So the start database of A1 is release 1.3's. The rtl item is the listed random-run fault (38 differences, as on layout-14).
+
+Signoff-N, A1's run, ended in ``SIGNOFF FAIL hollyhock_kf_a1 (not signed off): 28 passed; failed: rtl, rebuilt``::
+
+    FAIL  rebuilt      1 of 5 items passed, 0 s
+            fail views/hollyhock_kf_ss.lib: 10 entries differ from build/a1/flow/views/hollyhock_kf_ss.lib: hollyhock_kf/bus/ring_in_data[10]/timing/rise_constraint/values (-112.40305 against -111.00297), ...
+            error run: rebuilt.committed: there is no file views/MANIFEST
+    FAIL  rtl          6 of 7 items passed, 637 s
+            fail random: 25 differences from the RTL in 64 random runs of 20000 cycles: u_splat.u_skid.out_data[88] in cycle 0, u_predict.u_recip.product_high[0] in cycle 6, ...
+    PASS  frozen       12 of 12 items passed, 299 s
+    PASS  goals        8 of 8 items passed, 0 s
+
+``rebuilt`` compared release 1.3's Liberty, and A1's views were then committed from this build. The rtl failure is the command's fault behind the register copies, now listed for A1 too. The figures of both runs, and the cause of A1's lower setup slack, are in a1_metal_fix.rst.
+
+The release run, ``signoff run signoff/hollyhock_kf_a1.toml --release`` on that build at 984569d, ended in ``SIGNOFF FAIL hollyhock_kf_a1 (not signed off): 30 passed; failed: rtl; not applicable: antenna, levels, faults``. ``rebuilt`` passed 5 of 5 (A1's LEF, three Liberty files and manifest, committed from a1-2), ``frozen`` 12 of 12, ``goals`` 8 of 8 and ``record`` 19 of 19 against the rows that signoff-N wrote. The rtl item is A1's listed random-run fault, which a release run counts as failed::
+
+    figures: ... synth_cells=66771 ... cell_area_um2=11203 wire_length_um=3.677e+05 power_mw=91.129 period_ns=0.889 setup_slack_ns=0.008707 hold_slack_ns=0.002011 timed_endpoints=47252 exceptions=11 excepted_endpoints=1300
+    SIGNOFF FAIL hollyhock_kf_a1 (not signed off): 30 passed; failed: rtl; not applicable: antenna, levels, faults

@@ -2,38 +2,39 @@
 
 Hollyhock-KF is the disparity-state Kalman tracker of a stereo driver-assist SoC, built as one flat hard macro, `hollyhock_kf`, in ASAP7 at 1.125 GHz (889 ps at SS). Each cycle it takes one cell's previous-frame state, moves it through the frame's ego-motion and splats it into a window of eight row memories (`fakeregfile_128x64`), and updates one window cell against the new subpixel measurement. Streams are AXI4-Stream on the north edge, configuration is on a register ring at 100 MHz on the east edge.
 
-![Routed layout of the run of record (layout-14) after its ECO: SRAM band on the south edge, spare-cell clusters in red, M8 and M9 mesh over the core](runs/layout.png)
+![Routed layout of release 1.4 (revision A1, run a1-2): SRAM band on the south edge, the 40 spare cells that the metal fix put to use marked in red, M8 and M9 mesh over the core](runs/a1_layout.png)
 
-Release 1.3 is the build of commit 2beea06 (run layout-14), with its views, sign-off record and picture committed at 7d7d1b8. **The block is not signed off.** Its own `signoff run` (signoff-L) ends in SIGNOFF FAIL with 27 checks passing, rebuilt failing (it compared release 1.2's Liberty and manifest, which the new netlist changes; the views were then committed from this build) and the rtl check open. The release run (`signoff run signoff/hollyhock_kf.toml --release` on that build, at 7d7d1b8) ends in SIGNOFF FAIL, with 29 checks passing, rebuilt among them (LEF, Liberty and manifest equal to the committed views), and rtl failing, since a release admits no open item. The one item open is a fault of the sign-off command: the rtl check's random runs start a register copy apart from its original and then report differences behind it (below). Every target of the plan, both job targets included, is met in the run of record. Setup is met by 18.0 ps and hold by 2.1 ps (release 1.2: 26.8 and 4.0 ps). The pins are release 1.2's: the LEF is byte-identical to release 1.2's. Release notes are in doc/release.rst.
+Release 1.4 is revision A1: release 1.3's base layers (A0) with a metal-only fix, built from spare cells, that turns the gate off at `GATE` = 0 and adds a read-only `REVISION` register (16'h0001) at ring address 0x02. It is the build of commit 76c7288 (one `make signoff`: A0 as run layout-15, A1 as run a1-2), with its views and record committed at 984569d. **The block is not signed off.** A0's `signoff run` (signoff-M) ends in SIGNOFF OPEN with 28 checks passing and the rtl check open, and its rebuilt views equal release 1.3's manifest, GDS included. A1's `signoff run signoff/hollyhock_kf_a1.toml` (signoff-N) ends in SIGNOFF FAIL with 28 checks passing, frozen among them (no cell added, removed, moved or resized; the base layers, placement, pins and outline are A0's), rebuilt failing (it compared release 1.3's Liberty, and A1's views were then committed) and rtl failing on the same fault of the command as A0, now listed for A1 too. The release run on A1 (`signoff run signoff/hollyhock_kf_a1.toml --release` on that build, at 984569d) ends in SIGNOFF FAIL with 30 checks passing, rebuilt (5 of 5: LEF, Liberty and manifest equal to the committed A1 views), frozen and record among them, and rtl failing, since a release admits no open item. Every target of the plan and both job targets are met on A1. Setup is met by 8.7 ps and hold by 2.0 ps (release 1.3: 18.0 and 2.1 ps). Release notes are in doc/release.rst, the fix's record in runs/a1_metal_fix.rst.
 
 ## Targets
 
-The run of record is layout-14: `make signoff` at 8 threads from a fresh clone of 2beea06 into an empty build folder, with no stage run by hand. Its `signoff run` is signoff-L. Worst paths of both modes are in runs/worst_paths.rst, the record in runs/signoff.rst. Figures in brackets are release 1.2's (layout-11, signoff-I).
+The run of record is a1-2, the A1 half of `make signoff` at 8 threads from a fresh clone of 76c7288 into an empty build folder, with no stage run by hand. Its `signoff run` is signoff-N. Figures in brackets are release 1.3's (layout-14, signoff-L), which A0's half of the same run (layout-15, signoff-M) repeats exactly.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 1000 cells per 1000 cycles | 1000 | bench `test=workload`, signoff-L |
-| measurement to posterior latency | at most 16 cycles | 15 on the RTL, 15 on the final netlist | bench and gatesim `test=workload`, signoff-L (RTL, and the final netlist from three random starts and from all ones) |
+| throughput | 1000 cells per 1000 cycles | 1000 | bench `test=workload`, signoff-N |
+| measurement to posterior latency | at most 16 cycles | 15 on the RTL, 15 on the final netlist | bench and gatesim `test=workload`, signoff-N |
 | latency spread over cells | 0 | 0 on the RTL, 0 on the final netlist | as above |
-| bench, 12 runs, bit-exact with the model | pass | pass, on RTL and on both netlists (gatesim) | signoff-L |
-| final netlist against the synthesized netlist | equal | equiv passes | signoff-L |
-| netlist against the RTL | equal | **rtl fails its random item on the final netlist** (38 differences behind register copies, a fault of the command); passes 7 of 7 on the synthesized netlist | signoff-L, `make rtl_synth` |
-| coverage of lines and branches | 90% | 99.5% and 98.8% | signoff-L |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 | signoff-L |
-| setup at SS, routed and extracted | met | +18.0 ps (func) [+26.8] | signoff-L |
-| hold at every corner, routed and extracted | met | +2.1 ps (shift) and +8.6 ps (func) at FF, +23.7 ps (func) and +21.3 ps (shift) at SS [+4.0 at FF, +21.4 and +14.1 at SS] | signoff-L |
-| insertion delay, every sink, SRAM clock pins included | at most 350 ps | 298.0 ps at SS, 176.5 ps at FF [293.3, 168.7] | `make clock_report`, layout-14 |
-| clock skew, every sink | at most 80 ps | 57.7 ps at SS, 37.5 ps at FF, ring_clk 46.8 and 33.7 ps [52.7, 31.0; 37.1, 22.4] | `make clock_report`, layout-14 |
-| port skew (sign-off) | at most 44.45 ps | 26.1 ps at SS [24.6] | signoff-L |
-| register fanout, routed, through buffers and inverters | at most 24 sinks | 21 at most, with 973 register copies of 532 registers | `make fanout`, layout-14 |
-| SLVT share | at most 35% of cells | 15.1% | `make vt_share`, layout-14 |
-| utilization and outline | 54%, 3:2 | 53.6% at the floorplan, 56.3% placed, 60.1% routed; core 183.17 x 123.12 um, die 186.62 x 127.44 um | layout-14, signoff-L |
-| cells | about 50,000, corrected to about 67,000 at 8 rows (runs/synthesis_window_rows.rst) | 67,281 synthesized, 76,564 placed with 1,170 spare cells [69,168, 76,676] | signoff-L |
-| static IR drop | within 2% per rail | 1.07% VDD, 1.24% VSS [1.26, 1.38] | signoff-L |
-| DRC, LVS | clean | DRC clean in the 50 of 247 windows that the run drew; LVS clean (metal traced to the pins, no device extraction in the kit) | signoff-L |
-| slew, capacitance, clock pin slew | Liberty's limits, 60 ps at clock pins | met (clock pins 37.2 ps at TT) | signoff-L |
-| power at the workload | | 91.2 mW, each SRAM at its Liberty power plus 2.0 mW [91.3] | signoff-L |
-| scan shift, reset | every chain, no unknown control output | 12 of 12 chains flushed on the final netlist; 13 of 13 reset items | `make scan_sim`, `make reset_sim`, layout-14 |
+| bench, 12 runs, bit-exact with the model | pass | pass on A1's RTL and both netlists with A1's bench and cases; the same bench fails all 12 runs on A0's RTL | signoff-N, `make a1_bench_on_a0` |
+| final netlist against the synthesized netlist | equal | equiv passes against A1's resynthesized netlist | signoff-N |
+| netlist against the RTL | equal | **rtl fails its random item on the final netlist** (25 differences behind register copies, a fault of the command); passes 7 of 7 on A1's synthesized netlist | signoff-N, `make rtl_synth` with A1's configuration |
+| metal-only fix | no cell added, removed, moved or resized; base layers held | frozen 12 of 12 and goals 8 of 8; 40 spare cells used, 98 nets rerouted on M1 to M7 and V1 to V6, M8, M9, V7 and V8 held | signoff-N |
+| coverage of lines and branches | 90% | 99.5% and 98.8% | signoff-N |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20, drawn on A1's RTL [26, 18] | signoff-N |
+| setup at SS, routed and extracted | met | +8.7 ps (func) [+18.0] | signoff-N |
+| hold at every corner, routed and extracted | met | +2.0 ps (shift) and +5.7 ps (func) at FF, +23.2 ps (func) at SS [+2.1, +8.6, +23.7] | signoff-N |
+| insertion delay, every sink, SRAM clock pins included | at most 350 ps | 298.0 ps at SS, 176.5 ps at FF; ring_clk 320.5 and 177.0 ps [298.0, 176.5; 320.2, 176.7] | `make clock_report` on A1, a1-2 |
+| clock skew, every sink | at most 80 ps | 57.7 ps at SS, 37.5 ps at FF, ring_clk 46.9 and 33.7 ps over 658 sinks [57.7, 37.5; 46.8, 33.7 over 657] | `make clock_report` on A1, a1-2 |
+| port skew (sign-off) | at most 44.45 ps | 26.1 ps at SS [26.1] | signoff-N |
+| register fanout, routed, through buffers and inverters | at most 24 sinks | passes; the registers that gained a load reach 22 at most | `make fanout` and `make a1_loads` on A1, a1-2 |
+| SLVT share | at most 35% of cells | 15.1% | `make vt_share` on A1, a1-2 |
+| utilization and outline | 54%, 3:2 | A0's placement and outline, 60.1% routed; core 183.17 x 123.12 um, die 186.62 x 127.44 um | signoff-N |
+| cells | about 50,000, corrected to about 67,000 at 8 rows (runs/synthesis_window_rows.rst) | 76,564 placed, as A0, 1,130 spare cells still free; A1's resynthesized netlist 66,771 [67,281] | signoff-N |
+| static IR drop | within 2% per rail | 1.07% VDD, 1.24% VSS [1.07, 1.24] | signoff-N |
+| DRC, LVS | clean | DRC clean in the windows that the run drew; LVS clean (metal traced to the pins, no device extraction in the kit) | signoff-N |
+| slew, capacitance, clock pin slew | Liberty's limits, 60 ps at clock pins | met (clock pins 37.2 ps at TT, 11,381 pins) [37.2] | signoff-N |
+| power at the workload | | 91.1 mW, each SRAM at its Liberty power plus 2.0 mW [91.2] | signoff-N |
+| scan shift, reset | every chain, no unknown control output | 12 of 12 chains flushed on A1's final netlist (chain 3 at 949 flops), 13 of 13 reset items on A1's RTL | `make a1_checks`, a1-2 |
 
 ## Closed and open
 
@@ -48,15 +49,22 @@ Closed:
 - The RTL no longer builds registers that hold one value or drive nothing. Release 1.2's synthesized netlist had 206 such flops, and release 1.3's has none, with 10,405 flops and 67,281 cells (runs/idle_registers.rst, with the layout figures before and after). `make idle_registers` checks this on every synthesis.
 - Spare cells for metal-only fixes: 78 clusters of 14 cells and a tie cell on a regular grid, 1,170 cells and 1.5% of the cell area, fixed in place, off the scan chains and the register copies (doc/integration.rst, Spare cells; runs/spare_cells.rst).
 - The stage scripts share one session set-up, timing report, supply check and cell count (`flow/stage.tcl`).
+- Revision A1 as a metal-only fix (runs/a1_metal_fix.rst, doc/integration.rst, Revision A1). A0's RTL, model, cases, bench and flow scripts are unchanged, and A0 rebuilds as release 1.3 (its views equal `views/a0/MANIFEST`). The RTL, model, bench and script changes are patches in `eco/a1/` applied to a copy, the bench change written from the amended specification apart from the RTL patch. `eco/a1/metal_fix.tcl` finds by query the nets to cut and the nearest free spares, rewires 40 of them (a zero test of `gate_local` ORed into `gate_pass[6]`, and an address decode, `read_accepted`, `done` and read-data terms and a spare flop for `select[38]`), stitches that flop into chain 3 within its ring-clock part, and reroutes only the touched nets. A1 has its own configuration (`signoff/hollyhock_kf_a1.toml`) with the same locked limits, a `[frozen]` table and its own goals, and `make signoff` runs the project's checks and `rtl_synth` on A1 as on A0. The patched bench fails every run on A0's RTL and passes on A1's.
 
 Open (in `signoff/pending`, with its figure):
 
-- `hollyhock_kf:rtl:random`, a fault of the command. The rtl check's random runs start a register copy apart from its original, while its proof and the equiv check take them as equal. On layout-14 they read 38 differences (`u_splat.u_skid.out_data[88]` in cycle 0, `u_predict.u_recip.correction_base[0]` in cycle 6 and more), behind registers with copies on gated clocks. On layouts 10 and 11 they read 39 at `u_predict.u_recip.seed_entry`, and layout-9, with the same kind of copies, read none. `signoff/repro/rtl_random_copies` shows the fault on a small design (`run.sh`); run again twice with signoff 1.6d on 2026-12-24, it still gives rtl PASS without the copies, FAIL with them and equiv PASS. `make rtl_synth` stands in and runs in `make signoff`: the rtl check on the synthesized netlist, which has no copies, passes 7 of 7, and the equiv check proves the final netlist equal to that netlist. The copies are not removed to pass the check, since the fanout target needs them.
+- `hollyhock_kf:rtl:random`, a fault of the command, on A0. The rtl check's random runs start a register copy apart from its original, while its proof and the equiv check take them as equal. On layout-14 they read 38 differences (`u_splat.u_skid.out_data[88]` in cycle 0, `u_predict.u_recip.correction_base[0]` in cycle 6 and more), behind registers with copies on gated clocks. On layouts 10 and 11 they read 39 at `u_predict.u_recip.seed_entry`, and layout-9, with the same kind of copies, read none. `signoff/repro/rtl_random_copies` shows the fault on a small design (`run.sh`); run again twice with signoff 1.6d on 2026-12-24, it still gives rtl PASS without the copies, FAIL with them and equiv PASS. `make rtl_synth` stands in and runs in `make signoff`: the rtl check on the synthesized netlist, which has no copies, passes 7 of 7, and the equiv check proves the final netlist equal to that netlist. The copies are not removed to pass the check, since the fanout target needs them.
+
+- `hollyhock_kf_a1:rtl:random`, the same fault on A1: 25 differences on a1-2 (`u_splat.u_skid.out_data[88]` in cycle 0, `u_predict.u_recip.product_high[0]` in cycle 6 and more), behind the same copies and none in the logic that the fix changed. `make rtl_synth` with A1's configuration stands in (7 of 7 on A1's synthesized netlist).
 
 Weaknesses seen and left:
 
+- A1's setup margin is +8.7 ps, against A0's +18.0 ps. The worst path now starts at `u_update/gate_local[5]`, whose output took the zero test's long branch (slew 181 ps). The fix picks each `gate_local` bit's least loaded copy by count, not by slack, and a spare BUFx4 beside the register would win the margin back (runs/a1_metal_fix.rst).
+- The new scan link, from the spare flop into `u_ring_node/shadow_bank[0].data[15]` SI, holds by +5.7 ps at FF (A0's link there: +21.9 ps on the flow's extraction).
+- A1 changes wiring on M1 to M7 and V1 to V6, 13 masks. The router moved 7 neighbouring nets besides the 91 that the fix touched. Holding M6 and M7 (14 nets there) would need the changed nets routed below them, which was not tried.
+
 - Hold at the inputs is met in sign-off behind the BUFx2 driver that the constraints give. At FF without a driver, as the models are written, the worst hold slack at an input is -3.2 ps at `ring_in_data[1]` on layout-14 and +12.3 ps over the stream inputs (+3.8 ps on layout-10, -3.6 ps at a stream input on layout-9), so the SoC's paths into the stream and ring inputs must be no faster than one BUFx2 stage (doc/integration.rst).
-- Hold margin is thinner than release 1.2's: +2.1 ps at FF in shift mode, on a path from `u_coeff/snapshot[4]` into the ring clock's `u_ring_node/counter_copy[4]`. The ECO repairs hold to 10 ps on the old route's parasitics, and the new routes move it.
+- Hold margin is thinner than release 1.2's: +2.1 ps at FF in shift mode on A0 (+2.0 on A1), on a path from `u_coeff/snapshot[4]` into the ring clock's `u_ring_node/counter_copy[4]`. The ECO repairs hold to 10 ps on the old route's parasitics, and the new routes move it.
 - The ECO times the endpoints behind nets that its own `repair_design` splits on placement estimates, which read 3.5 ps under the routed figure at the one pin where it mattered. Other nets that the ECO changes keep the old route's parasitics, and judging them all on estimates added 467 buffers, so they were left so.
 - Mutant 11 (`kf_recip.sv:85`, `normalized[77]` stuck at 1) survives and cannot be seen at the ports (runs/idle_registers.rst); the caught count is 26 of 30, at the bar. The bench is locked and was left as it is.
 - `duplicates` still lists repeated shapes in the frozen RTL and in the benches' port maps, one in the flow (`cts.tcl` and `scan_enable_tree.tcl` walk their sink pins in the same shape over different nets) and one in this release's RTL (`kf_update.sv`'s product registers of different widths). They were left as they are.
@@ -68,8 +76,8 @@ The tools are those installed on the machine: `signoff` (the sign-off command, w
 | command | does |
 |---|---|
 | `bash .ci/run` | installs pytest if missing and runs `make ci`, the landing checks (the test command) |
-| `make ci` | model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, `make place`, `make idle_registers`, `signoff run --early` on the placed database, `make check`, `make fanout` on the placed database, `make reset_sim`; a project check whose name stands as a key in `signoff/pending` is reported open when it fails, and fails the run when it passes until its row goes |
-| `make signoff` | rebuilds to GDS with the ECO (`make eco`), stops if the build fails, runs the project's own checks on the result (`idle_registers`, `check`, `fanout`, `vt_share`, `clock_report`, `scan_sim`, `reset_sim`, `rtl_synth`), builds the views and then runs `signoff run --record` on the whole design; about an hour and a half at 8 threads on this machine |
+| `make ci` | model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, A1's copy (`make a1_source`) and `signoff run signoff/hollyhock_kf_a1.toml --only lock,design,bench`, `make place`, `make idle_registers`, `signoff run --early` on the placed database, `make check`, `make fanout` on the placed database, `make reset_sim`; a project check whose name stands as a key in `signoff/pending` is reported open when it fails, and fails the run when it passes until its row goes |
+| `make signoff` | rebuilds A0 to GDS with the ECO (`make eco`), stops if the build fails, runs the project's own checks on the result (`idle_registers`, `check`, `fanout`, `vt_share`, `clock_report`, `scan_sim`, `reset_sim`, `rtl_synth`), builds the views and runs `signoff run --record`; then builds A1 (`make a1`), runs the same checks on it from its copy (`make a1_checks`), `rtl_synth` with A1's configuration, `make a1_endpoints`, A1's views and `signoff run signoff/hollyhock_kf_a1.toml --record`; about two and a half hours at 8 threads on this machine |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `global_route`, `detail_route`, `final`, `eco` | the flow stages, each redone only when the content of its inputs changes |
 | `make views` | from the final database: LEF, Liberty at SS, TT and FF (one corner per session), netlists with and without physical cells, SPEF, SDC by mode, scan chain order and a manifest, in `build/flow/views`, then the integration check (`flow/check_views.tcl`) |
 | `make check`, `fanout`, `clock_report`, `scan_sim`, `reset_sim` | floorplan and scan targets, register fanout through buffers and inverters, insertion and skew over every sink, scan shift through every chain, four-state reset run in Icarus |
@@ -78,6 +86,9 @@ The tools are those installed on the machine: `signoff` (the sign-off command, w
 | `make picture` | layout picture |
 | `make port_slacks` | worst setup and hold slack of each port group on the final database with the views' SPEF, at SS with the constraints' drivers and at FF without them, for the port table of the integration notes (after `make views`) |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
+| `make a1` | revision A1: applies `eco/a1/*.patch` to a copy in `build/a1/src`, writes A1's cases and `build/a1/design.json`, synthesizes A1's RTL with A0's settings, and runs the metal fix `eco/a1/metal_fix.tcl` on A0's final database into `build/a1/flow` |
+| `make a1_checks`, `a1_views`, `a1_endpoints`, `a1_loads`, `a1_picture` | A1's own checks and views, run from its copy; setup and hold at the rewired pins and the fanout of the registers that gained a load, on A0's and A1's databases; A1's layout with the spares in use marked |
+| `make a1_bench_on_a0` | A1's bench and cases on A0's RTL, which must fail |
 
 ## Layout of the repository
 
@@ -92,5 +103,7 @@ The tools are those installed on the machine: `signoff` (the sign-off command, w
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis settings and the Tcl stages |
 | `scripts/` | landing and sign-off scripts, scan netlist and simulation |
-| `signoff/` | sign-off configuration, the locked limits, the pending list, and in `repro/` a small case that reproduces a fault of the rtl check |
+| `eco/a1/` | revision A1: patches of the RTL, model, bench and scripts, the metal fix and its reports |
+| `signoff/` | sign-off configurations of A0 (`hollyhock_kf.toml`) and A1 (`hollyhock_kf_a1.toml`), the locked limits, the pending list, and in `repro/` a small case that reproduces a fault of the rtl check |
+| `views/` | released LEF, Liberty and manifest (A1), and release 1.3's manifest in `a0/` |
 | `runs/` | run table, run records and the layout picture |
