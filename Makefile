@@ -301,12 +301,28 @@ a1: eco a1_synth
 	$(MAKE) --no-print-directory a1_fix FLOW_DIR=$(A1_FLOW_DIR) A0_FLOW_DIR=$(FLOW_DIR)
 
 A0_FLOW_DIR   ?= build/flow
-A1_FIX_INPUTS  = eco/a1/metal_fix.tcl flow/stage.tcl flow/libraries.tcl constraints/func.sdc constraints/shift.sdc \
+A1_TOP_LAYER  ?= M5
+A1_FIX_INPUTS  = eco/a1/metal_fix.tcl eco/a1/wire_layers.tcl eco/a1/lefs.tcl eco/a1/route_held.tcl eco/a1/splice_def.py \
+                 eco/a1/write_fix.tcl flow/stage.tcl flow/libraries.tcl constraints/func.sdc constraints/shift.sdc \
                  flow/final_timing.tcl flow/fixed_dates.py $(A0_FLOW_DIR)/eco.hash
 
+# The edits and the route run in separate sessions: the route holds every other net as special wiring, which
+# works only on a database read from DEF, and its routed nets are spliced into the patched database. A route round
+# that frees a blocking neighbour writes no routed DEF, and the next round starts again from the patched DEF.
 a1_fix:
-	$(call stage,a1_fix,$(A1_FIX_INPUTS),$(VT_FLAVOURS),$(FLOW_DIR)/6_final.odb,\
-	  A0_DB=$(abspath $(A0_FLOW_DIR))/6_final.odb $(OPENROAD_RUN) eco/a1/metal_fix.tcl 2>&1 | tee $(FLOW_DIR)/logs/a1_fix.log; \
+	$(call stage,a1_fix,$(A1_FIX_INPUTS),$(VT_FLAVOURS) $(A1_TOP_LAYER),$(FLOW_DIR)/6_final.odb,\
+	  A0_DB=$(abspath $(A0_FLOW_DIR))/6_final.odb A0_SPEF=$(abspath $(A0_FLOW_DIR))/6_final.spef A1_TOP_LAYER=$(A1_TOP_LAYER) \
+	    $(OPENROAD_RUN) eco/a1/metal_fix.tcl 2>&1 | tee $(FLOW_DIR)/logs/a1_fix.log; \
+	  rm -f $(FLOW_DIR)/a1_routed.def $(FLOW_DIR)/reports/a1_released.txt; \
+	  touch $(FLOW_DIR)/reports/a1_released.txt; \
+	  for round in 1 2 3; do \
+	    A1_TOP_LAYER=$(A1_TOP_LAYER) A1_ROUTE_ROUND=$$round $(OPENROAD_RUN) eco/a1/route_held.tcl 2>&1 \
+	      | tee $(FLOW_DIR)/logs/a1_route_$$round.log; \
+	    if [ -f $(FLOW_DIR)/a1_routed.def ]; then break; fi; \
+	  done; \
+	  python3 eco/a1/splice_def.py --routed $(FLOW_DIR)/a1_routed.def \
+	    --nets $(FLOW_DIR)/reports/a1_nets.txt $(FLOW_DIR)/reports/a1_released.txt --output $(FLOW_DIR)/a1_routed_nets.txt; \
+	  $(OPENROAD_RUN) eco/a1/write_fix.tcl 2>&1 | tee $(FLOW_DIR)/logs/a1_write.log; \
 	  $(call FINAL_STREAM,a1_final))
 
 # The views run from the copy, whose view script counts the spare flop in use. The manifest is written again from
@@ -356,13 +372,36 @@ a1_picture:
 	$(PYTHON_EXE) flow/picture.py $(A1_FLOW_DIR)/reports/layout.def $(A1_FLOW_DIR)/reports/a1_layout.png \
 	  $(A1_FLOW_DIR)/reports/layout_spares.txt
 
-# Setup and hold at the rewired pins, on A0's database and on A1's, in both modes at SS and FF
+# The regions that the fix changed: the rerouted nets over the cell outlines, with the cells in use marked, one
+# panel for each cluster of nets. The old picture is removed first, so that a failed run leaves none behind.
+.PHONY: a1_changed_picture
+a1_changed_picture:
+	rm -f $(A1_FLOW_DIR)/reports/a1_changed.png
+	$(PYTHON_EXE) eco/a1/changed_picture.py --def $(A1_FLOW_DIR)/6_final.def \
+	  --nets $(A1_FLOW_DIR)/reports/a1_rerouted.txt --spares $(A1_FLOW_DIR)/reports/a1_spares.txt \
+	  --output $(A1_FLOW_DIR)/reports/a1_changed.png
+
+# Setup and hold at every endpoint behind the nets that the fix changes, on A1's database, each held to A0's worst
+# slack of its mode, corner and check less 0.5 ps. The two modes run side by side on half the threads each, and
+# A0's session of a mode reads the endpoints that A1's session of that mode wrote. The judge fails the target on
+# any endpoint below the bound and on any session or figure missing.
+ENDPOINT_THREADS = $(shell echo $$(( $(NUM_CORES) > 1 ? $(NUM_CORES) / 2 : 1 )))
+ENDPOINT_RUN     = VT_FLAVOURS="$(VT_FLAVOURS)" NUM_CORES=$(ENDPOINT_THREADS) \
+  openroad -no_init -no_splash -threads $(ENDPOINT_THREADS) -exit eco/a1/endpoints.tcl
+
 .PHONY: a1_endpoints
 a1_endpoints:
+	mkdir -p $(A1_FLOW_DIR)/logs $(A1_FLOW_DIR)/reports
+	rm -f $(A1_FLOW_DIR)/reports/a1_endpoints.rpt $(A1_FLOW_DIR)/reports/a1_touched_*.txt \
+	  $(A1_FLOW_DIR)/logs/a1_endpoints_*.log
 	for mode in func shift; do \
-	  for flow in $(FLOW_DIR) $(A1_FLOW_DIR); do \
-	    ENDPOINT_DB=$$flow/6_final.odb ENDPOINT_SPEF=$$flow/6_final.spef ENDPOINT_MODE=$$mode \
-	      ENDPOINT_LIST=$(A1_FLOW_DIR)/reports/a1_endpoints.txt $(OPENROAD_RUN) eco/a1/endpoints.tcl \
-	      | sed -n "s|^ENDPOINT|ENDPOINT $$flow|p"; \
-	  done; \
-	done | tee $(A1_FLOW_DIR)/reports/a1_endpoints.rpt
+	  { ENDPOINT_DB=$(A1_FLOW_DIR)/6_final.odb ENDPOINT_SPEF=$(A1_FLOW_DIR)/6_final.spef ENDPOINT_MODE=$$mode \
+	      ENDPOINT_NETS=$(A1_FLOW_DIR)/reports/a1_rerouted.txt ENDPOINT_PINS=$(A1_FLOW_DIR)/reports/a1_touched_$$mode.txt \
+	      $(ENDPOINT_RUN) > $(A1_FLOW_DIR)/logs/a1_endpoints_$${mode}_a1.log 2>&1 && \
+	    ENDPOINT_DB=$(FLOW_DIR)/6_final.odb ENDPOINT_SPEF=$(FLOW_DIR)/6_final.spef ENDPOINT_MODE=$$mode \
+	      ENDPOINT_PINS=$(A1_FLOW_DIR)/reports/a1_touched_$$mode.txt \
+	      $(ENDPOINT_RUN) > $(A1_FLOW_DIR)/logs/a1_endpoints_$${mode}_a0.log 2>&1; } & \
+	done; \
+	wait
+	python3 eco/a1/endpoint_bound.py --logs $(A1_FLOW_DIR)/logs --report $(A1_FLOW_DIR)/reports/a1_endpoints.rpt \
+	  --rewired $(A1_FLOW_DIR)/reports/a1_endpoints.txt

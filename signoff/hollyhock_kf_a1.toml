@@ -62,12 +62,12 @@ reason = "the counter snapshot is loaded at a swap and held until the next one; 
 
 # METAL-ONLY FIX
 # The start is the database that A0's sign-off reads. The spare flop that stands for select[38] joins the ring
-# clock's tree at the select registers' gated clock net, so the tree gains that one sink. The rewired nets use
-# M1 to M7, so the layers held are those above the signal routing.
+# clock's tree at the select registers' gated clock net, so the tree gains that one sink. The fix routes on M2 to
+# M5 with every other wire held, so the layers above M5 and their vias stay as A0 drew them.
 [frozen]
 start = "$a0flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M8", "M9", "V7", "V8"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
 except = ["spare_6_5_flop_0"]
 reason = "spare_6_5_flop_0 is the spare flop put to use as u_ring_node.select[38], clocked from the net that clocks select[0] to select[37]"
 
@@ -86,6 +86,39 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# No path worse than A0's: each mode and corner at least A0's figure of release 1.3 less 0.5 ps
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.017522
+
+[[goal]]
+figure = "setup_slack_func_FF_ns"
+min = 0.216945
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 4.752756
+
+[[goal]]
+figure = "setup_slack_shift_FF_ns"
+min = 4.855162
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.023222
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.008149
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min = 0.020756
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.001649
 
 [[rebuilt]]
 committed = "views/hollyhock_kf.lef"

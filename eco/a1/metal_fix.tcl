@@ -1,23 +1,23 @@
 set root [file normalize [file dirname [info script]]/../..]
 source $root/flow/stage.tcl
+source $root/eco/a1/wire_layers.tcl
 set_thread_count $::env(NUM_CORES)
 read_db $::env(A0_DB)
 source $root/flow/libraries.tcl
 set ::clock_tree_built 1
 read_sdc $root/constraints/func.sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(A0_SPEF)
+}
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 set flow_dir $::env(FLOW_DIR)
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 
-# INCREMENTAL ROUTING SESSION
-# Every edit falls inside it, so that global routing gives each changed net its guides.
-set_routing_layers -signal M2-M7 -clock M2-M7
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3-M4 0.30
-set_global_routing_layer_adjustment M5-M7 0.20
-global_route -start_incremental
+# The fix routes on M2 up to this layer, and every wire above it stays as A0 drew it
+set top_layer $::env(A1_TOP_LAYER)
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 
 # LOOKUP
 # Instance names carry escaped brackets in the database, so they are compared without the escapes.
@@ -69,12 +69,13 @@ proc net_place {net} {
   return [center $inst]
 }
 
-# Register output: the QN pin of the named flop, or of its least loaded copy when copies=1
+# Register output: the QN net of the named flop, or with copies=1 of the copy whose paths have the most setup
+# slack. A net whose wire reaches above the top layer can't take a new pin, so it is passed over.
 proc register_output {name {copies 0}} {
   set candidates [list [instance $name]]
   if {$copies} {
     foreach {other inst} $::instances {
-      if {[string match "${name}_copy*" $other] && ![string match *_inverter* $other]} {
+      if {[string first "${name}_copy" $other] == 0 && ![string match *_inverter* $other]} {
         lappend candidates $inst
       }
     }
@@ -82,13 +83,36 @@ proc register_output {name {copies 0}} {
   set best ""
   foreach inst $candidates {
     set net [pin_net $inst QN]
-    set sinks [count_sinks $net]
-    if {$best eq "" || $sinks < $best_sinks} {
+    if {![fits_below_top $net]} continue
+    set slack [setup_slack $inst QN]
+    if {$best eq "" || $slack > $best_slack} {
       set best $net
-      set best_sinks $sinks
+      set best_slack $slack
     }
   }
+  if {$best eq ""} {
+    utl::error FLW 207 "every output of $name reaches above $::top_layer"
+  }
   return $best
+}
+
+# The named flop's true output: an inverter that already hangs on its QN net, else a spare one
+proc register_true_output {name gate_name toward} {
+  set inst [instance $name]
+  set low [pin_net $inst QN]
+  foreach iterm [$low getITerms] {
+    set sink [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match INV* [[$sink getMaster] getName]]} continue
+    set high [pin_net $sink Y]
+    if {[fits_below_top $high]} {
+      lappend ::records [list $gate_name [$sink getName] [[$sink getMaster] getName] existing]
+      return $high
+    }
+  }
+  if {![fits_below_top $low]} {
+    utl::error FLW 208 "no output of $name stays below $::top_layer"
+  }
+  return [gate $gate_name inv [list A $low] $toward]
 }
 
 # Sinks behind buffers and inverters, as the register fanout check counts them
@@ -110,6 +134,17 @@ proc count_sinks {net} {
     }
   }
   return [expr {$total + [llength [$net getBTerms]]}]
+}
+
+proc fits_below_top {net} {
+  foreach name [wire_layers $net] {
+    if {[[$::tech findLayer $name] getRoutingLevel] > $::top_level} { return 0 }
+  }
+  return 1
+}
+
+proc setup_slack {inst pin} {
+  return [get_property [get_pins "[$inst getName]/$pin"] slack_max]
 }
 
 # SPARE CELLS
@@ -206,8 +241,9 @@ proc cut {inst pin net} {
 
 # GATE OFF
 # gate_pass[6] takes gate_pass[5] | (gate_local == 0). The zero test is a tree of NAND2, NOR2 and AND2 over the
-# registers' inverted outputs, and an AO22 ORs it in ahead of the D pin. Each gate_local bit is read from its
-# least loaded copy.
+# registers' inverted outputs, and an AO22 ORs it in ahead of the D pin. Each gate_local bit is read from the copy
+# whose paths have the most setup slack, since the new branch slows them all. A first-level NAND2 is the spare
+# nearest the two registers that it reads, and the later levels lean toward gate_pass[6].
 set pass_flop [instance {u_update/gate_pass[6]$_DFF_P_}]
 set pass_place [center $pass_flop]
 set zero_terms {}
@@ -239,7 +275,7 @@ proc pair_up {nets} {
 set level {}
 set index 0
 foreach pair [pair_up $zero_terms] {
-  lappend level [gate zero_nand_$index nand2 [list A [lindex $pair 0] B [lindex $pair 1]] $pass_place]
+  lappend level [gate zero_nand_$index nand2 [list A [lindex $pair 0] B [lindex $pair 1]]]
   incr index
 }
 set quads {}
@@ -281,7 +317,7 @@ set reset_low [pin_net $reset_inverter A]
 
 # Address 0x02
 set select_place [center $select_flop]
-set address_one [gate address_one inv [list A [address_bit 1]] $select_place]
+set address_one [register_true_output {u_ring_node/in_data_q[1]$_DFF_P_} address_one $select_place]
 set address_76 [gate address_nand_76 nand2 [list A [address_bit 7] B [address_bit 6]] $select_place]
 set address_54 [gate address_nand_54 nand2 [list A [address_bit 5] B [address_bit 4]] $select_place]
 set address_32 [gate address_nand_32 nand2 [list A [address_bit 3] B [address_bit 2]] $select_place]
@@ -295,7 +331,7 @@ set accept_place [center $accepted_flop]
 set node_high [gate node_nand_high nand2 [list A [address_bit 15] B [address_bit 14]] $accept_place]
 set node_odd [gate node_nand_odd nand2 [list A [address_bit 13] B [address_bit 11]] $accept_place]
 set node_even [gate node_nor_even nor2 [list A [address_bit 12] B [address_bit 10]] $accept_place]
-set node_nine [gate node_nine inv [list A [address_bit 9]] $accept_place]
+set node_nine [register_true_output {u_ring_node/in_data_q[9]$_DFF_P_} node_nine $accept_place]
 set node_low [gate node_nor_low nor2 [list A [address_bit 8] B $node_nine] $accept_place]
 set node_zeros [gate node_nor_zeros nor2 [list A $node_high B $node_odd] $accept_place]
 set read_left [gate read_nand_left nand2 [list A $revision_address B $node_zeros] $accept_place]
@@ -313,7 +349,7 @@ cut $done_flop D [gate forward_done ao22 [list A1 $done_net A2 $done_net B1 $pha
 
 # REVISION SELECT REGISTER
 # The spare flop takes the select registers' clock net. It joins the chain that passes the nearest link between
-# two ring-clock flops of a 948-flop chain, and an inverter after it keeps the chain's polarity downstream.
+# two ring-clock flops of a 948-flop chain, and an inverting stage after it keeps the chain's polarity downstream.
 set select_clock [pin_net $select_flop CLK]
 set revision_flop [take_spare flop $select_place]
 $revision_flop setDoNotTouch 0
@@ -403,11 +439,17 @@ lassign $best chain before after
 set chain_net [cut $after SI [odb::dbNet_create $block eco_a1_scan_restore]]
 connect $revision_flop SI $chain_net
 connect $revision_flop SE [pin_net $after SE]
-set restore_inverter [take_spare inv [center $after]]
-$restore_inverter setDoNotTouch 0
-connect $restore_inverter A $revision_low
-connect $restore_inverter Y [pin_net $after SI]
-lappend records [list scan_restore [$restore_inverter getName] [[$restore_inverter getMaster] getName] 0]
+
+# The new link is short, so it goes through a spare buffer and, in place of an inverter, a spare XNOR2 whose
+# other input stays on its tie. Both add hold margin.
+set scan_delay [gate scan_delay buf [list A $revision_low] [center $after]]
+set restore [take_spare xnor2 [center $after]]
+$restore setDoNotTouch 0
+connect $restore A $scan_delay
+connect $restore Y [pin_net $after SI]
+lappend records [list scan_restore [$restore getName] [[$restore getMaster] getName] \
+  [format %.1f [ord::dbu_to_microns [expr {abs([lindex [center $restore] 0] - [lindex [center $after] 0]) + \
+  abs([lindex [center $restore] 1] - [lindex [center $after] 1])}]]]]
 utl::report "Revision flop [$revision_flop getName] on chain $chain between [$before getName] and [$after getName]"
 
 # REPORT
@@ -429,38 +471,27 @@ foreach record $records {
 close $table
 utl::report "Spare cells used: [llength $used]"
 
-# ROUTING
-# Only the nets whose pins changed lose their wires. The detailed router routes them and leaves the rest, apart
-# from neighbours that it moves to clear a violation.
-global_route -end_incremental -congestion_report_file $report_dir/a1_congestion.rpt
-set rerouted {}
+# CHANGED NETS
+# Every net whose pins changed loses its wire and is routed again below the top layer. Its A0 layers are listed,
+# and a net with A0 wiring above the top layer stops the stage, since its upper wiring must stay.
+set changed {}
+set table [open $report_dir/a1_net_layers.txt w]
 foreach net [lsort -unique $touched_nets] {
+  set layers [wire_layers $net]
+  puts $table "[$net getName]\tA0\t[expr {[llength $layers] ? [join $layers ,] : "new"}]"
+  if {![fits_below_top $net]} {
+    utl::error FLW 209 "[$net getName] has A0 wiring on [join $layers ,] above $top_layer"
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  lappend rerouted [$net getName]
+  lappend changed [$net getName]
 }
-utl::report "Nets rerouted: [llength $rerouted]"
+close $table
+utl::report "Nets changed: [llength $changed]"
 set table [open $report_dir/a1_nets.txt w]
-puts $table [join $rerouted "\n"]
+puts $table [join $changed "\n"]
 close $table
 
-detailed_route \
-  -output_drc $report_dir/a1_route_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose 1
-check_antennas -report_file $report_dir/a1_antennas.rpt
-utl::report "Detailed route violations: [drt::detailed_route_num_drvs]"
-if {![design_is_routed -verbose]} {
-  utl::error FLW 206 "Nets are left unrouted"
-}
-
-# DATABASE, DEF AND NETLIST
-# Written before extraction, which drops the router's patches. Fillers stay as A0 placed them.
-write_db $flow_dir/6_final.odb
-write_def $flow_dir/6_final.def
-write_verilog -remove_cells [physical_only_masters] $flow_dir/6_final.v
-
-# EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $flow_dir/6_final.spef
+# A0's database with the new connections, for the held-layer route
+write_def $flow_dir/a1_patched.def
+write_db $flow_dir/a1_patched.odb
