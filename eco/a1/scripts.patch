@@ -1,5 +1,4 @@
 diff --git a/flow/check_fanout.tcl b/flow/check_fanout.tcl
-index eaa183e..00581f6 100644
 --- a/flow/check_fanout.tcl
 +++ b/flow/check_fanout.tcl
 @@ -1,3 +1,4 @@
@@ -7,7 +6,7 @@ index eaa183e..00581f6 100644
  read_db $::env(FANOUT_DB)
  set block [ord::get_db_block]
  set limit 24
-@@ -33,7 +34,7 @@ set worst 0
+@@ -33,7 +34,7 @@
  foreach inst [$block getInsts] {
    set master [$inst getMaster]
    if {![$master isSequential] || [string match ICG* [$master getName]]} continue
@@ -17,7 +16,6 @@ index eaa183e..00581f6 100644
    foreach iterm [$inst getITerms] {
      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
 diff --git a/flow/check_floorplan.tcl b/flow/check_floorplan.tcl
-index f624713..eec7464 100644
 --- a/flow/check_floorplan.tcl
 +++ b/flow/check_floorplan.tcl
 @@ -1,3 +1,4 @@
@@ -25,7 +23,7 @@ index f624713..eec7464 100644
  set flow_dir [file dirname [info script]]
  set passed 0
  set failed 0
-@@ -542,7 +543,7 @@ set missing {}
+@@ -542,7 +543,7 @@
  set spares_on_chain {}
  foreach inst [$block getInsts] {
    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
@@ -35,11 +33,9 @@ index f624713..eec7464 100644
      if {[dict exists $on_chain [$inst getName]]} {
        lappend spares_on_chain [$inst getName]
 diff --git a/flow/spare_use.tcl b/flow/spare_use.tcl
-new file mode 100644
-index 0000000..2fd4805
 --- /dev/null
 +++ b/flow/spare_use.tcl
-@@ -0,0 +1,13 @@
+@@ -0,0 +1,46 @@
 +# A spare flop that a metal fix put to use has its clock pin on a clock net, no longer on its cluster's tie cell.
 +proc spare_idle {inst} {
 +  set net [[$inst findITerm CLK] getNet]
@@ -53,8 +49,40 @@ index 0000000..2fd4805
 +  }
 +  return 0
 +}
++
++# A spare XOR2 or XNOR2 with one input left on a tie cell passes the other input, the XNOR2 inverted. Returns
++# the other input's pin name and whether the gate inverts, or an empty list for any other gate.
++proc tied_gate {inst} {
++  set master [[$inst getMaster] getName]
++  if {![string match XOR2* $master] && ![string match XNOR2* $master]} {
++    return {}
++  }
++  set free {}
++  set high 0
++  set tied 0
++  foreach pin {A B} {
++    set net [[$inst findITerm $pin] getNet]
++    set tie ""
++    if {$net ne "NULL"} {
++      foreach iterm [$net getITerms] {
++        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
++          set tie [[[$iterm getInst] getMaster] getName]
++        }
++      }
++    }
++    if {$tie eq ""} {
++      lappend free $pin
++    } else {
++      incr tied
++      set high [expr {$high ^ [string match TIEHI* $tie]}]
++    }
++  }
++  if {[llength $free] != 1 || $tied != 1} {
++    return {}
++  }
++  return [list [lindex $free 0] [expr {[string match XNOR2* $master] ^ $high}]]
++}
 diff --git a/flow/views.tcl b/flow/views.tcl
-index 976e15f..0594100 100644
 --- a/flow/views.tcl
 +++ b/flow/views.tcl
 @@ -1,3 +1,4 @@
@@ -62,7 +90,20 @@ index 976e15f..0594100 100644
  source [file dirname [info script]]/stage.tcl
  set_thread_count $::env(NUM_CORES)
  set view_dir $::env(VIEW_DIR)
-@@ -122,7 +123,7 @@ if {$view_kind eq "layout"} {
+@@ -112,6 +113,12 @@
+         INV* {
+           lappend found {*}[next_stage [[$inst findITerm Y] getNet] [expr {!$inverted}] seen]
+         }
++        XOR2* - XNOR2* {
++          set tied [tied_gate $inst]
++          if {$tied ne "" && [lindex $tied 0] eq $pin} {
++            lappend found {*}[next_stage [[$inst findITerm Y] getNet] [expr {$inverted ^ [lindex $tied 1]}] seen]
++          }
++        }
+       }
+     }
+     return $found
+@@ -122,7 +129,7 @@
    set spare_flops 0
    foreach inst [$block getInsts] {
      if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -72,7 +113,6 @@ index 976e15f..0594100 100644
      } else {
        incr flops
 diff --git a/scripts/scan_netlist.tcl b/scripts/scan_netlist.tcl
-index 26ffe9f..a45ce8c 100644
 --- a/scripts/scan_netlist.tcl
 +++ b/scripts/scan_netlist.tcl
 @@ -1,4 +1,5 @@
@@ -81,7 +121,7 @@ index 26ffe9f..a45ce8c 100644
  set block [ord::get_db_block]
  set out_dir $::env(SCAN_SIM_DIR)
  
-@@ -44,7 +45,7 @@ set flop_count 0
+@@ -44,7 +45,7 @@
  set spare_count 0
  foreach inst [$block getInsts] {
    if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -90,3 +130,17 @@ index 26ffe9f..a45ce8c 100644
        incr spare_count
      } else {
        incr flop_count
+@@ -112,6 +113,13 @@
+         incr inversions
+         set net [[$inst findITerm A] getNet]
+       }
++      XOR2* - XNOR2* {
++        set tied [tied_gate $inst]
++        if {$tied eq ""} break
++        lassign $tied pin inverts
++        incr inversions $inverts
++        set net [[$inst findITerm $pin] getNet]
++      }
+       default break
+     }
+   }
