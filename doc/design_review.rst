@@ -1,7 +1,7 @@
 Plan review
 ===========
 
-The plan and the sign-off limits were reviewed before design work by readers who had only the requirements and the plan. A second reading of the plan added R9 to R11, and the review of revision A1 (release 1.4), a metal-only change on A0's base layers (Hollyhock-KF specification, Revisions), added R12 to R16. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it. Bench runs are named as ``signoff`` names them.
+The plan and the sign-off limits were reviewed before design work by readers who had only the requirements and the plan. A second reading of the plan added R9 to R11, and the review of revision A1 (release 1.4), a metal-only change on A0's base layers (Hollyhock-KF specification, Revisions), added R12 to R16. Release 1.4's record of A1 gave R17 to R21, and the rework's first clean run (a1-6) gave R22 to R24. The rework is not released yet, and the rows say which fixes a1-6 showed to work. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it. Bench runs are named as ``signoff`` names them.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,43 @@ The plan and the sign-off limits were reviewed before design work by readers who
      - medium
      - The configuration is a variable of the target (``RTL_SYNTH_CONFIG``), and ``make signoff`` runs the target a second time with A1's configuration on A1's reference netlist.
      - the ``a1_rtl_synth`` step of ``make signoff``, in signoff-N, the A1 sign-off run of release 1.4 (a1-2)
+   * - R17
+     - Release 1.4's fix destroys the whole wire of every touched net and reroutes it in an incremental detailed route over the whole block. The router also moves neighbours and clock trunks on layers that the fix has no reason to touch, whatever their wire type, and lowering the top layer on the routed database stops at the old guides (DRT-0155). A1 then changes M1 to M7 and V1 to V6, 13 masks.
+     - high
+     - The fix routes in a session of its own from the patched DEF, in which every net that it does not change is a special net with its A0 shapes as special wires, on M2 to M5 only. The routed nets are spliced into the patched database. ``[frozen]`` holds M6 to M9 and V5 to V8, so A1 needs 9 masks.
+     - ``[frozen]`` in A1's sign-off run of a1-6: 16 of 16, no change on M6 to M9 or V5 to V8
+   * - R18
+     - A bound on the touched paths that takes only the worst slack of each mode and corner passes a touched endpoint that is itself A0's worst path, if the fix makes it worse by less than the margin to the next path, so the figures can't tell a path that the fix slowed from one it left alone.
+     - medium
+     - Every endpoint behind a changed net is held to A0's worst slack of its mode, corner and check less 0.5 ps. An endpoint that is A0's worst is held to its own A0 slack less 0.5 ps, which is the same figure. The report lists each endpoint's A0 and A1 slacks side by side.
+     - ``make a1_endpoints`` in a1-6 (206 endpoints a mode, passed), and on release 1.4's A1 database (failed, 4 below the bound)
+   * - R19
+     - A bound that is only written in the record holds nothing: release 1.4's A1 passed sign-off with its worst setup path at +8.7 ps against A0's +18.0 ps.
+     - high
+     - The bound fails a check. Goals in A1's sign-off configuration hold setup and hold of each mode and corner to release 1.3's figures less 0.5 ps, and ``make a1_endpoints`` fails on any touched endpoint below the bound or any figure that is missing.
+     - A1's goals in a1-6, which fail on two figures (R23), and ``make a1_endpoints`` on release 1.4's A1 database, which fails
+   * - R20
+     - A route that ends with violations or open nets still writes a database, so ``make signoff`` goes on to sign off a dirty A1 and reports the failure only at the end, if at all.
+     - high
+     - The route session stops with an error before it writes anything while a violation is left after three rounds. A round may free a held net in a violation only if it has no A0 wiring above M5, and the stage stops on any other. The write session stops on an unrouted net. This holds only for what the router sees (R22).
+     - the ``a1_fix`` stage in a1-6 (two rounds, the second clean by the router's count)
+   * - R21
+     - The zero test reads each ``gate_local`` bit from its least loaded copy, whose paths may be the tightest, and the new branch then sets A1's worst setup path. A second branch off a register can't be balanced by one spare buffer in each cluster, which is all the spare plan has.
+     - medium
+     - Each bit is read from the copy whose paths already have the most setup slack, and each first-level NAND2 is the free spare nearest the two registers that it reads. The spare BUFx4 of a cluster is kept for the one place that needs delay, the new scan link.
+     - ``make a1_endpoints`` in a1-6: worst touched setup +29.5 ps at SS, scan link hold +23.7 ps at FF
+   * - R22
+     - The router checks its new wires against special wires for shorts and plain spacing, but not for corner-to-corner spacing or the end-of-line rules. The held-layer route of a1-6 ended with 0 violations by the router's count, and the spliced database has 27 routing violations (corner spacing on M2 to M4, end-of-line on M3) and 6 deck markers (M2.S.6, M3.S.6), each between a rerouted net and a held neighbour.
+     - high
+     - Open. The spliced database must be checked with every net as a normal net (``drt::check_drc``), and a held net in a violation freed for the next round, as the route rounds do now.
+     - routing and drc in A1's sign-off run of a1-6 (failed)
+   * - R23
+     - A changed net that is routed whole moves its old branches too, and a new neighbour adds coupling to nets that the fix does not touch. In a1-6 the output of ``gate_local[2]`` now runs on the next M3 track beside ``scan_lockup_1_out``, A0's worst setup path in shift mode, which loses 0.84 ps at SS. A0's worst func hold path at SS, from ``scan_in[11]``, loses 0.65 ps. Neither endpoint is behind a changed net, so ``make a1_endpoints`` can't see them.
+     - medium
+     - Open. An existing net should keep its A0 wiring and gain only the branch to its new pin. Keeping the rerouted nets one track away from the nets of A0's paths within 2 ps of each worst (trial a1-7) left the shift path at +4752.76 ps, on the bound.
+     - goals in A1's sign-off run of a1-6 (failed), a1-7
+   * - R24
+     - The spare XNOR2 that inverts the new scan link, with its other input on the tie, stops the project's own chain traces, which follow only buffers and inverters. ``make a1_checks`` failed on chain 3 (39 of 949 flops traced) and ``make a1_views`` stopped at FLW-44 in a1-6.
+     - medium
+     - A1's copy of the scan netlist's trace and of the views' trace passes an XOR2 or XNOR2 with exactly one input on a tie cell, inverting for an XNOR2 on a low tie (b90d5c6).
+     - ``make a1_checks`` on a1-6's database at b90d5c6: scan shift 13 of 13, chain 3 at 949 flops and 950 inversions

@@ -314,3 +314,69 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - 0 (router, and deck in 50 of 247 windows)
      - 13,553 (60%)
      - a1_metal_fix.rst
+   * - a1-3 (trial)
+     - A1 patches of 1859788, held-layer route of the changed nets on M2 to M5, on a copy of layout-15's final database at 8 threads
+     - route: 1 violation after the first round; a second round in the same session stopped at DRT-0218
+     - yes (spare flop on chain 3)
+     - -
+     - -
+     - -
+     - 0
+     - 1 (router)
+     - 13,553 (60%)
+     - a1_metal_fix.rst
+   * - a1-4 (trial)
+     - as a1-3, each round in a session of its own, splice into the patched database
+     - route clean in the second round; ``make a1_endpoints`` failed on 2 endpoints
+     - yes (spare flop on chain 3)
+     - +12.1 (touched endpoint, flow's extraction)
+     - 0
+     - +8.0 (func FF, touched endpoint)
+     - 0
+     - 0 (router)
+     - 13,553 (60%)
+     - a1_metal_fix.rst
+   * - a1-5 (trial)
+     - as a1-4 with ``A1_TOP_LAYER=M4``
+     - stopped at once (FLW-207): an output that the fix rewires has A0 wiring on M5
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - a1_metal_fix.rst
+   * - layout-16 (A0 of release 1.5)
+     - as layout-14; scripts of 3a92ce1, clean make signoff at 8 threads
+     - GDS, ECO, views and sign-off; every sign-off figure equal to layout-14's, views equal to release 1.3's manifest
+     - yes
+     - -28.7 (place), +18.0 (sign-off)
+     - -413.0 (place), 0
+     - +2.1 (sign-off, shift FF), +8.6 (func FF)
+     - 0
+     - 0 (router, and deck in 50 of 247 windows)
+     - 13,553 (60%)
+     - signoff.rst
+   * - a1-6 (clean run of the rework)
+     - A1 patches of 3a92ce1, held-layer metal fix on layout-16's final database, same make signoff
+     - metal fix (clean by the router's count in the second round), A1 endpoints and sign-off; A1 checks and views failed at the scan traces and passed at b90d5c6
+     - yes (spare flop on chain 3)
+     - +18.0 (sign-off, func SS); +4752.4 (shift SS, 0.8 below A0)
+     - 0
+     - +2.1 (shift FF), +8.5 (func FF), +23.1 (func SS, 0.65 below A0) (sign-off)
+     - 0
+     - 27 (sign-off routing rules), 6 deck markers
+     - 13,553 (60%)
+     - a1_metal_fix.rst
+   * - a1-7 (trial)
+     - as a1-6, with the 364 nets of A0's paths within 2 ps of each worst kept a track clear of the rerouted nets, at 4 threads
+     - route clean in the second round; the flow's timing only
+     - yes (spare flop on chain 3)
+     - +18.0 (flow's extraction), shift SS +4752.76
+     - 0
+     - +2.1 (shift FF), +8.6 (func FF) (flow's extraction)
+     - 0
+     - 0 (router)
+     - 13,553 (60%)
+     - a1_metal_fix.rst

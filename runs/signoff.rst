@@ -243,3 +243,12 @@ The release run, ``signoff run signoff/hollyhock_kf_a1.toml --release`` on that 
 
     figures: ... synth_cells=66771 ... cell_area_um2=11203 wire_length_um=3.677e+05 power_mw=91.129 period_ns=0.889 setup_slack_ns=0.008707 hold_slack_ns=0.002011 timed_endpoints=47252 exceptions=11 excepted_endpoints=1300
     SIGNOFF FAIL hollyhock_kf_a1 (not signed off): 30 passed; failed: rtl; not applicable: antenna, levels, faults
+
+Signoff-O and signoff-P: the rework of A1, layout-16 and a1-6
+-------------------------------------------------------------
+
+One clean ``make signoff`` of 3a92ce1 at 8 threads from a fresh clone into an empty build link built A0 (layout-16) and then the reworked A1 (a1-6), with no stage run by hand. It took 4 h 12 min beside a CI run, a copy of its A1 stage and the trials, and its script ended ``14 passed, 0 open, 3 failed``: ``a1_checks`` and ``a1_views``, which stopped at the spare XNOR2 in the chain traces, and A1's sign-off run.
+
+Signoff-O, A0's run, ended in ``SIGNOFF OPEN hollyhock_kf (not signed off): 28 passed; open: rtl``. Every figure equals signoff-L's and signoff-M's, ``rebuilt`` passed 2 of 2 against release 1.3's manifest, and the rtl item read the same 38 differences.
+
+Signoff-P, A1's run, ended in ``SIGNOFF FAIL hollyhock_kf_a1 (not signed off): 25 passed; failed: routing, drc, rebuilt, goals; open: rtl``. Frozen passed 16 of 16 with M6 to M9 and V5 to V8 held. Routing found 27 corner-spacing and end-of-line violations and the deck 6 corner-to-corner markers between rerouted nets and held neighbours, goals failed on setup in shift mode at SS (4.7524 against 4.7528 ns) and hold in func mode at SS (0.02307 against 0.023222 ns), and rebuilt found no views. The record of the rework, runs/a1_metal_fix.rst (Release 1.5 rework), has the figures and causes. No release run was made, since release 1.5 is not declared.
