@@ -120,7 +120,7 @@ The plan and the sign-off limits were reviewed before design work by readers who
    * - R22
      - The router checks its new wires against special wires for shorts and plain spacing, but not for corner-to-corner spacing or the end-of-line rules. The held-layer route of a1-6 ended with 0 violations by the router's count, and the spliced database has 27 routing violations (corner spacing on M2 to M4, end-of-line on M3) and 6 deck markers (M2.S.6, M3.S.6), each between a rerouted net and a held neighbour.
      - high
-     - Open. The spliced database must be checked with every net as a normal net (``drt::check_drc``), and a held net in a violation freed for the next round, as the route rounds do now.
+     - Open. The spliced database must be checked with every net as a normal net, and a held net in a violation freed for the next round, as the route rounds do now. ``drt::check_drc`` run after a1-6 finds 28 markers on A1 that A0 lacks, 27 of them sign-off's 27.
      - routing and drc in A1's sign-off run of a1-6 (failed)
    * - R23
      - A changed net that is routed whole moves its old branches too, and a new neighbour adds coupling to nets that the fix does not touch. In a1-6 the output of ``gate_local[2]`` now runs on the next M3 track beside ``scan_lockup_1_out``, A0's worst setup path in shift mode, which loses 0.84 ps at SS. A0's worst func hold path at SS, from ``scan_in[11]``, loses 0.65 ps. Neither endpoint is behind a changed net, so ``make a1_endpoints`` can't see them.

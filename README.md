@@ -61,7 +61,7 @@ Open (in `signoff/pending`, with its figure):
 
 - `hollyhock_kf_a1:rtl:random`, the same fault on A1: 25 differences on a1-2 (`u_splat.u_skid.out_data[88]` in cycle 0, `u_predict.u_recip.product_high[0]` in cycle 6 and more), behind the same copies and none in the logic that the fix changed. `make rtl_synth` with A1's configuration stands in (7 of 7 on A1's synthesized netlist). On a1-6 the random runs read 65 differences behind the same copies.
 
-- `hollyhock_kf_a1:routing` and `hollyhock_kf_a1:drc`, on the rework (a1-6): 27 corner-spacing and end-of-line violations on M2 to M4 and 6 corner-to-corner deck markers (M2.S.6, M3.S.6), each between a rerouted net and a held neighbour. The router counted 0 violations, since it read the neighbours as special wires. The route rounds need a check of the spliced database with every net as a normal net.
+- `hollyhock_kf_a1:routing` and `hollyhock_kf_a1:drc`, on the rework (a1-6): 27 corner-spacing and end-of-line violations on M2 to M4 and 6 corner-to-corner deck markers (M2.S.6, M3.S.6), each between a rerouted net and a held neighbour. The router counted 0 violations, since it read the neighbours as special wires. The route rounds need a check of the spliced database with every net as a normal net: `drt::check_drc`, run after a1-6, finds 28 markers there that A0's database lacks, 27 of them sign-off's.
 - `hollyhock_kf_a1:goals:setup_slack_shift_SS_ns` (4.7524 ns against 4.7528) and `hollyhock_kf_a1:goals:hold_slack_func_SS_ns` (0.02307 ns against 0.023222), on a1-6. Both are A0's own worst paths, which the fix doesn't touch. The shift path's net gained a new neighbour on the next M3 track, the rerouted output of `gate_local[2]`, because the fix routes each changed net whole. Keeping rerouted nets a track from A0's worst paths (trial a1-7) reached the bound exactly; routing only the new branch of each existing net is not yet tried.
 - `hollyhock_kf_a1:rebuilt`: the committed views are release 1.4's. The rework's views pass the integration check at b90d5c6 (21 of 21, LEF byte-identical to release 1.4's) and are committed with its release.
 - The clean run of the rework, a1-6, failed `make a1_checks` and `make a1_views` at the chain traces, which stopped at the spare XNOR2 of the new scan link. Both passed at b90d5c6 on a database identical to a1-6's, run by hand after the clean run, so no clean run of the rework has passed them yet.
