@@ -380,3 +380,14 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - 0 (router)
      - 13,553 (60%)
      - a1_metal_fix.rst
+   * - a1-8 (trial)
+     - as a1-6, with each held wire 20 nm longer at both ends in the route session only, at 4 threads
+     - first round stopped by hand after 33 iterations at 5 violations (end-of-line between a rerouted and a held net, and the short that a1-6 freed)
+     - yes (spare flop on chain 3)
+     - -
+     - -
+     - -
+     - 0
+     - 5 (router, first round)
+     - 13,553 (60%)
+     - a1_metal_fix.rst
