@@ -57,7 +57,7 @@ Closed:
 
 Open (in `signoff/pending`, with its figure):
 
-- `hollyhock_kf:rtl:random`, a fault of the command, on A0. The rtl check's random runs start a register copy apart from its original, while its proof and the equiv check take them as equal. On layout-14 they read 38 differences (`u_splat.u_skid.out_data[88]` in cycle 0, `u_predict.u_recip.correction_base[0]` in cycle 6 and more), behind registers with copies on gated clocks. On layouts 10 and 11 they read 39 at `u_predict.u_recip.seed_entry`, and layout-9, with the same kind of copies, read none. `signoff/repro/rtl_random_copies` shows the fault on a small design (`run.sh`); run again twice with signoff 1.6d on 2026-12-24, it still gives rtl PASS without the copies, FAIL with them and equiv PASS. `make rtl_synth` stands in and runs in `make signoff`: the rtl check on the synthesized netlist, which has no copies, passes 7 of 7, and the equiv check proves the final netlist equal to that netlist. The copies are not removed to pass the check, since the fanout target needs them.
+- `hollyhock_kf:rtl:random`, a fault of the command, on A0. The rtl check's random runs start a register copy apart from its original, while its proof and the equiv check take them as equal. On layout-14 they read 38 differences (`u_splat.u_skid.out_data[88]` in cycle 0, `u_predict.u_recip.correction_base[0]` in cycle 6 and more), behind registers with copies on gated clocks. On layouts 10 and 11 they read 39 at `u_predict.u_recip.seed_entry`, and layout-9, with the same kind of copies, read none. `signoff/repro/rtl_random_copies` shows the fault on a small design (`run.sh`); run again with signoff 1.6d twice on 2026-12-24 and once on 2026-12-25, it still gives rtl PASS without the copies, FAIL with them and equiv PASS. `make rtl_synth` stands in and runs in `make signoff`: the rtl check on the synthesized netlist, which has no copies, passes 7 of 7, and the equiv check proves the final netlist equal to that netlist. The copies are not removed to pass the check, since the fanout target needs them.
 
 - `hollyhock_kf_a1:rtl:random`, the same fault on A1: 25 differences on a1-2 (`u_splat.u_skid.out_data[88]` in cycle 0, `u_predict.u_recip.product_high[0]` in cycle 6 and more), behind the same copies and none in the logic that the fix changed. `make rtl_synth` with A1's configuration stands in (7 of 7 on A1's synthesized netlist). On a1-6 the random runs read 65 differences behind the same copies.
 
