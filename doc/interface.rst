@@ -3,7 +3,7 @@ Hollyhock-KF interface
 
 This note specifies what is seen at the ports and registers of ``hollyhock_kf``, fully enough to verify the block from outside. The arithmetic behind the posteriors and counters is in the Hollyhock-KF specification.
 
-The behaviour described is that of revision A1 (release 1.4). Revision A0 (release 1.3) differs only in the gate rule and the ``REVISION`` register, and each difference is stated where the rule is given.
+The behaviour described is that of revision B0. Revisions A1 (release 1.4) and A0 (release 1.3) differ in the ``REVISION`` register and in what a core reset does to a commit, and A0 also in the gate rule. Each difference is stated where the rule is given.
 
 Ports
 -----
@@ -105,7 +105,7 @@ address     name            access  contents
 ==========  ==============  ======  ================================================================
 0x00        ``ID``          R       16'h4B46
 0x01        ``CONTROL``     R/W     write bit 0 = 1: commit. Read: bit 0 commit pending, bit 1 acknowledge seen
-0x02        ``REVISION``    R       16'h0001 on A1: bits 7:4 base-layer revision (0 = A), bits 3:0 metal revision (1). Unmapped on A0
+0x02        ``REVISION``    R       16'h0010 on B0: bits 7:4 base-layer revision (1 = B), bits 3:0 metal revision (0). 16'h0001 on A1, unmapped on A0
 0x10-0x1F   ``TRANSFORM``   R/W     shadow ``a[0][0] a[0][1] a[0][2] t[0] ... b[0] b[1] b[2] b[3]``
 0x20        ``ORIGIN``      R/W     shadow ``origin`` [11:0]
 0x21        ``STRIDE``      R/W     shadow ``stride`` [11:0]
@@ -131,7 +131,7 @@ address     name            access  contents
 
 The counters at 0x30 to 0x3A count events between two frame starts and saturate at 65535. An event in the cycle of a swap, and a frame start's own wait, count in the frame that is ending. At each frame start the block copies them into a snapshot and clears them. The ring reads a copy of that snapshot, taken when the ring node sees the frame start's acknowledge. So after the acknowledge of frame F's start, the registers hold the counts of frame F - 1 (and ``FRAMES`` the number of frames started before frame F).
 
-On A0, 0x02 is unmapped, so a read of it is forwarded unchanged with ``done`` clear. A write to 0x02 is refused on both revisions (forwarded unchanged, ``done`` clear). Software tells the revisions apart by a read of 0x02, which A1 answers with ``done`` set and 16'h0001.
+On A0, 0x02 is unmapped, so a read of it is forwarded unchanged with ``done`` clear. A write to 0x02 is refused on every revision (forwarded unchanged, ``done`` clear). Software tells the revisions apart by a read of 0x02, which B0 answers with ``done`` set and 16'h0010, and A1 with 16'h0001.
 
 Gate
 ~~~~
@@ -146,9 +146,9 @@ Coefficient swap
 Every frame needs its own committed coefficient set. The ring writes the shadow registers and then writes ``CONTROL`` bit 0, which sets the commit flag. A four-phase handshake then runs between the clocks.
 
 #. The commit flag is set. ``CONTROL`` bit 0 reads 1.
-#. The core sees the synchronised flag. When a frame start is at the head of the state stream and the update pipeline is empty, it copies the shadow bank into the active bank, copies the counters into the snapshot, clears the counters and raises its acknowledge.
+#. The core sees the synchronised flag. When a frame start is at the head of the state stream and the update pipeline is empty, it swaps: it copies the shadow bank into the active bank, copies the counters into the snapshot and clears the counters. The frame start's first beat transfers 3 edges after the swap, and the acknowledge rises 10 edges after it unless a core reset comes first (Resets).
 #. The ring node sees the synchronised acknowledge, clears the flag and copies the snapshot into its read registers.
-#. The core sees the flag low and lowers its acknowledge. ``CONTROL`` bit 1 reads 0 again once the ring node sees it low.
+#. The core sees the flag low and lowers its acknowledge. ``CONTROL`` bit 1 reads 0 again once the ring node sees it low. A core reset does not lower a raised acknowledge.
 
 A commit is allowed only while both the flag and the seen acknowledge are low. Shadow writes are refused while the flag is set, so the core always copies a stable bank. The active bank and the snapshot change only at a swap, so the ring's copy never meets a change.
 
@@ -168,7 +168,19 @@ core ports open        ``post_tvalid`` stays low and ``state_tready`` rises only
 ring port open         a ring word is accepted from the 8th ``ring_clk`` edge after ``ring_rst_n`` rises. Earlier words may be dropped, so a message must lie wholly before or wholly after the opening, and the initiator sends nothing from the 3rd to the 7th edge
 =====================  ===========================================================================
 
-A core reset alone returns every core register to its reset state: streams, pipelines, window (cleared after the release), output queue and counters. The snapshot keeps its contents until the next swap reloads it, because clearing it could meet the ring's copy. The active coefficient set is marked absent, so the first frame after the reset waits for a new commit. The ring node is unaffected. A commit that the core had not yet taken stays pending and is taken at the next frame start. If a core reset follows a swap before the ring node has seen its acknowledge, the commit also stays pending, and the first frame after the reset takes the same set again.
+A core reset alone returns every core register to its reset state: streams, pipelines, window (cleared after the release), output queue and counters. The snapshot keeps its contents until the next swap reloads it, because clearing it could meet the ring's copy. The ring node is unaffected. The active coefficient set is marked absent, so the first frame after the reset starts only on a pending commit.
+
+A core reset near a frame start either leaves the commit pending or consumes it. The outcome depends only on the ``core_clk`` edge after which ``core_rst_n`` falls, counted from edge T at which the frame start's first beat transfers (the swap is at edge T - 3). The one-edge band between the two outcomes is the resolution of the reset synchroniser.
+
+============================================  ===============================================================
+``core_rst_n`` falls                          commit
+============================================  ===============================================================
+before edge T + 4, or before T                stays pending. ``CONTROL`` reads 1 after the reset, the ring node copies no snapshot, and the first frame after the reset takes the same set without a new commit
+between edges T + 4 and T + 5                 stays pending or is consumed
+after edge T + 5                              consumed. The acknowledge rises at edge T + 7 and the handshake completes. ``CONTROL`` reads 0 after it, and the first frame after the reset waits for a new commit
+============================================  ===============================================================
+
+A commit that the core has not swapped in stays pending, as does one whose frame start's beat was waiting at the port while the reset fell and never transferred. A core reset in no case withdraws a pending commit.
 
 A ring reset alone clears the ring node's message state, its commit flag and its view of the acknowledge. The shadow registers and the counter copy keep their contents. A commit that the core has not taken is withdrawn, so the next frame start waits for a new commit. Words on the ring during the reset are lost, and a message cut by it may be forwarded damaged. The core domain is unaffected, and a frame in progress completes.
 

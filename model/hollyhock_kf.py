@@ -257,7 +257,9 @@ def update(coeff, entry, meas):
     # gate
     y = meas.z - entry.d
     S = entry.p11 + R[meas.confidence]
-    if 16 * y * y > coeff.gate * S:
+
+    # A gate of 0 turns the gate off instead of passing only y = 0.
+    if coeff.gate and 16 * y * y > coeff.gate * S:
         return restart(coeff, meas), "gate_fail"
 
     # gain

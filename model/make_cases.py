@@ -506,7 +506,7 @@ def update_case():
     case.scenario_stripe(scenarios[:len(scenarios) // 2], filler)
     case.scenario_stripe(scenarios[len(scenarios) // 2:], filler)
 
-    # gate of zero, so only y = 0 passes
+    # gate of zero, which turns the gate off
     case.frame(coefficients(gate=0, q11=0, q22=0, height=4, epoch_current=0, epoch_previous=1,
                             **layout))
     scenarios = []
@@ -515,6 +515,17 @@ def update_case():
                             p12=rng.randint(-100, 100), p22=200)
         for y in (0, 1, -1):
             scenarios.append((state, offset(y, confidence)))
+
+    # innovations beyond the widest gate
+    for confidence in range(1, 16):
+        p11 = confidence % 4
+        y = isqrt(65535 * (p11 + R[confidence]) // 16) + 1
+        state = entry_state(case.coeff, 4096, p11=p11, p12=8 * (confidence % 3 - 1), p22=200)
+        scenarios += [(state, offset(y, confidence)), (state, offset(-y, confidence))]
+    for confidence in (1, 8, 15):
+        for d, z in ((0, 8191), (8191, 0)):
+            state = entry_state(case.coeff, d, p11=30, p12=20, p22=200)
+            scenarios.append((state, fixed(z, confidence)))
     case.scenario_stripe(scenarios + common_scenarios(rng, case.coeff), filler)
 
     # widest gate

@@ -149,6 +149,41 @@ def test_update_outcomes():
                                                           "gate_fail")
 
 
+def test_gate_of_zero_passes_every_match():
+    entry = Entry(1000, 8, 96, 20, 40, 1, 1)
+    gate_off = identity()._replace(gate=0)
+
+    # Same gains as the hand-worked update, with y = 7191 beyond the widest gate.
+    # d 1000 + 4314.53, v 8 + 898.875
+    far = Measurement(8191, 4, 0)
+    assert update(gate_off, entry, far) == (State(5315, 907, 38, 8, 37, 2, 1), "update")
+    for gate in (1, 65535):
+        assert update(identity()._replace(gate=gate), entry, far) == (
+            State(8191, 0, 64, 0, 300, 0, 1), "gate_fail")
+
+    # no match and empty entries
+    assert update(gate_off, entry, Measurement(0, 0, 0)) == (State(1000, 8, 96, 20, 40, 0, 1),
+                                                              "no_match")
+    assert update(gate_off, entry._replace(age=0), Measurement(0, 0, 0)) == (
+        State(0, 0, 0, 0, 0, 0, 0), "no_match")
+    empty = Entry(0, 0, 0, 0, 0, 0, 0)
+    assert update(gate_off, empty, Measurement(77, 2, 0)) == (State(77, 0, 256, 0, 300, 0, 1),
+                                                               "restart")
+    assert update(gate_off, empty, Measurement(77, 0, 0)) == (State(0, 0, 0, 0, 0, 0, 0),
+                                                               "no_match")
+
+
+def test_gate_of_zero_counts_no_gate_failure():
+    states = [Beat(pack_state(State(500, 0, 20, 0, 20, 1, 0)), int(j == 127), 3 if j == 0 else 0)
+              for j in range(COLUMNS)]
+    meas = [Beat(pack_measurement(Measurement(8000, 15, j)), int(j == 127), 3 if j == 0 else 0)
+            for j in range(COLUMNS)]
+    for gate, failures in ((0, 0), (1, 128)):
+        coeff = identity(height=1)._replace(gate=gate)
+        _, counters = run_case([coeff, coeff], states + states, meas + meas)
+        assert counters[1] == [0, 0, 0, 0, 0, failures, 0, 0, 0, 0, 0, 1]
+
+
 # CASE
 
 def test_counters_and_framing_of_a_small_case():

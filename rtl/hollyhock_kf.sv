@@ -126,6 +126,7 @@ module hollyhock_kf #(
   kf_coeff u_coeff (
     .clk              (core_clk),
     .reset            (core_reset[LEAF_COEFF]),
+    .port_reset       (core_port_reset),
     .test_enable      (test_mode),
     .shadow           (shadow),
     .commit_flag      (commit_flag),

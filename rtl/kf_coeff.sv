@@ -4,6 +4,7 @@ module kf_coeff #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         port_reset,    // from the reset synchroniser, ahead of the leaves
   input  logic         test_enable,
   /* verilator lint_off UNUSEDSIGNAL */
   // The shadow bus carries whole register words, and bits above a field's width are always zero.
@@ -71,17 +72,30 @@ module kf_coeff #(
   end
 
   // ACKNOWLEDGE
+  // The acknowledge rises ACKNOWLEDGE_DELAY edges after the swap, and only if the core reset has not reached
+  // its synchroniser by then. An earlier reset cancels it, so the commit stays pending. A raised acknowledge
+  // is not cleared by the core reset and falls only after the flag, so the ring node never sees a cut pulse.
+  localparam int ACKNOWLEDGE_DELAY = 8;
+
+  logic [ACKNOWLEDGE_DELAY-1:0] taken;
+
   always_ff @(posedge clk) begin
-    if (reset) begin
-      acknowledge <= 1'b0;
-    end else if (swap_delayed) begin
+    if (port_reset) begin
+      taken <= '0;
+    end else begin
+      taken <= {taken[ACKNOWLEDGE_DELAY-2:0], swap_delayed};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (taken[ACKNOWLEDGE_DELAY-1] && flag_sync && !port_reset) begin
       acknowledge <= 1'b1;
     end else if (!flag_sync) begin
       acknowledge <= 1'b0;
     end
   end
 
-  assign commit_pending = flag_sync & ~acknowledge & ~swap_delayed;
+  assign commit_pending = flag_sync & ~acknowledge & ~swap_delayed & ~(|taken);
 
   // ACTIVE BANK
   // Loaded from the shadow bus only at a swap, which is given only while the synchronised flag is high.

@@ -20,6 +20,8 @@ module kf_ring_node #(
   localparam logic [15:0] IDENTITY = 16'h4B46;
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_CONTROL = 8'h01;
+  localparam logic [7:0] ADDRESS_REVISION = 8'h02;
+  localparam logic [15:0] REVISION = 16'h0010;  // base layers B (1), metal revision 0
   localparam logic [7:0] SHADOW_BASE = 8'h10;
   localparam logic [7:0] COUNTER_BASE = 8'h30;
   localparam int SHADOW_WORDS = 24;
@@ -30,7 +32,8 @@ module kf_ring_node #(
   localparam int SELECT_CONTROL = 1;
   localparam int SELECT_SHADOW = 2;
   localparam int SELECT_COUNTER = SELECT_SHADOW + SHADOW_WORDS;
-  localparam int SELECTS = SELECT_COUNTER + COUNTER_WORDS;
+  localparam int SELECT_REVISION = SELECT_COUNTER + COUNTER_WORDS;
+  localparam int SELECTS = SELECT_REVISION + 1;
 
   // Stored bits of each shadow word, the rest read as zero
   function automatic int shadow_width(input int word);
@@ -142,6 +145,7 @@ module kf_ring_node #(
     for (int word = 0; word < COUNTER_WORDS; word++) begin
       address_select[SELECT_COUNTER + word] = header_address == COUNTER_BASE + 8'(word);
     end
+    address_select[SELECT_REVISION] = header_address == ADDRESS_REVISION;
   end
 
   assign shadow_address = |address_select[SELECT_SHADOW +: SHADOW_WORDS];
@@ -248,6 +252,7 @@ module kf_ring_node #(
 
   assign register_value[SELECT_ID] = IDENTITY;
   assign register_value[SELECT_CONTROL] = {14'b0, acknowledge_seen, commit_flag};
+  assign register_value[SELECT_REVISION] = REVISION;
 
   for (genvar word = 0; word < SHADOW_WORDS; word++) begin : shadow_read
     assign register_value[SELECT_SHADOW + word] = shadow[16*word +: 16];

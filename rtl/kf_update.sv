@@ -254,9 +254,20 @@ module kf_update #(
     gate_pass[4] <= (30'(innovation_square) << 4) <= 30'(threshold);
   end
 
+  // GATE OFF
+  // A zero gate passes every measurement. The zero test joins the pass bit at stage 6, where the delay line
+  // has time to spare, and reads the local copy of the gate, which is static within a frame.
+  logic gate_off;
+
+  assign gate_off = gate_local == 16'd0;
+
   for (genvar stage = 5; stage < LATENCY; stage++) begin : g_gate_delay
     always_ff @(posedge stage_clock[stage]) begin
-      gate_pass[stage] <= gate_pass[stage-1];
+      if (stage == 6) begin
+        gate_pass[stage] <= gate_pass[stage-1] | gate_off;
+      end else begin
+        gate_pass[stage] <= gate_pass[stage-1];
+      end
     end
   end
 
