@@ -15,11 +15,6 @@ signoff run signoff/hollyhock_kf.toml --only lock,design,bench,coverage,mutants 
   --out build/signoff/ci-function > build/signoff/ci-function.log 2>&1 &
 function_job=$!
 
-# Revision A1's patched copy, whose bench runs beside the rest
-step a1_source make a1_source
-signoff run signoff/hollyhock_kf_a1.toml --only lock,design,bench --out build/signoff/ci-a1 > build/signoff/ci-a1.log 2>&1 &
-a1_job=$!
-
 step place make place
 step idle_registers make idle_registers
 step early signoff run signoff/hollyhock_kf.toml --early build/flow/place.odb --out build/signoff/ci-early
@@ -29,7 +24,5 @@ step reset make reset_sim
 
 step function wait "$function_job"
 cat build/signoff/ci-function.log
-step a1_function wait "$a1_job"
-cat build/signoff/ci-a1.log
 
 summary

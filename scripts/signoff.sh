@@ -32,21 +32,4 @@ step views make views
 # The run's main figures are written to runs/signoff.csv, which later runs are compared with.
 step signoff signoff run signoff/hollyhock_kf.toml --out "$out" --record
 
-# REVISION A1
-# The metal-only fix on the database just signed off, then the same checks on A1's database and the rtl stand-in
-# on A1's reference netlist.
-a1_flow=build/a1/flow
-step a1_build make a1
-if [ ! -f "$a1_flow/6_final.odb" ]; then
-  echo "=== A1 build failed, nothing further can run on A1"
-  summary
-  exit 1
-fi
-step a1_checks make a1_checks
-step a1_endpoints make a1_endpoints
-step a1_rtl_synth make rtl_synth RTL_SYNTH_CONFIG=signoff/hollyhock_kf_a1.toml \
-  RTL_SYNTH_NETLIST=$a1_flow/1_synth.v RTL_SYNTH_DIR=$a1_flow/rtl_synth
-step a1_views make a1_views
-step a1_signoff signoff run signoff/hollyhock_kf_a1.toml --out build/signoff/hollyhock_kf_a1 --record
-
 summary

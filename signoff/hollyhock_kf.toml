@@ -61,8 +61,10 @@ reason = "the counter snapshot is loaded at a swap and held until the next one; 
 committed = "views/hollyhock_kf.lef"
 built = "$flow/views/hollyhock_kf.lef"
 
-# Release 1.3's manifest holds the sums of its GDS, netlists, SPEF, constraints and chains, so this entry shows
-# that A0 rebuilds as the base layers of revision A1. The released Liberty is A1's.
 [[rebuilt]]
-committed = "views/a0/MANIFEST"
+committed = "views/hollyhock_kf_*.lib"
+built = "$flow/views/hollyhock_kf_*.lib"
+
+[[rebuilt]]
+committed = "views/MANIFEST"
 built = "$flow/views/MANIFEST"
