@@ -213,6 +213,8 @@ reset            minimum length
 
 When each port closes and opens around a reset, and what a reset of one domain alone does, is specified in Hollyhock-KF interface, Resets.
 
+A core reset alone never withdraws a pending coefficient commit. Near a frame start it consumes the commit only if it falls more than four cycles after the frame start's first beat has transferred, and the interface gives the exact edges. After a core reset, once the window clear that follows the release has ended, the driver reads ``CONTROL``: bit 0 set means that the first frame after the reset takes the committed set again, and bit 0 clear means that it waits for a new commit.
+
 Modes and test pins
 -------------------
 

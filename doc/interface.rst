@@ -42,6 +42,8 @@ port                   dir    width       clock     use
 
 Every output leaves a register. Every input reaches registers through a few gates at most and never a clock gate's enable. A stream's ``tvalid`` and ``post_tready`` select the next value of the handshake counters and of the port's data registers, which therefore load in the same edge as the transfer. ``tuser[1]`` comes only with ``tuser[0]``. ``scan_out`` is driven low in the RTL and joined to the chains after placement.
 
+The top has one parameter, ``WINDOW_ROWS``, the window depth in stripe rows (8 as delivered). The splat reach, in rows up or down, is ``REACH = (WINDOW_ROWS - 2) / 2`` rounded down, which is 3 at eight rows.
+
 Streams
 -------
 
@@ -57,24 +59,24 @@ State stream
 ~~~~~~~~~~~~
 
 - The first beat of a stripe is admitted only after the last measurement beat of the previous stripe has transferred.
-- A first beat with ``tuser[1]`` set starts a frame. It is admitted only after the update pipeline is empty and a coefficient commit is pending. The block then swaps the coefficient banks and takes the counter snapshot in one cycle (Coefficient swap). A frame start that had to wait for the commit is counted.
+- A first beat with ``tuser[1]`` set starts a frame. It is admitted only after the update pipeline is empty and a coefficient commit is pending. The block then swaps the coefficient banks and takes the counter snapshot in one cycle (Coefficient swap). A frame start is counted in ``WAIT`` if no commit is pending when its beat is at the port and the update pipeline has emptied behind the previous stripe.
 - The first state beat after a core reset starts a frame whatever its ``tuser``.
-- ``state_tready`` is registered and backed by a two-entry skid buffer. It falls when the predictor holds a candidate long enough to fill the skid, and after the last beat of every stripe. It rises again once the stripe's last measurement has transferred and, at a frame start, once the commit is pending and the update pipeline is empty (15 cycles after the last measurement).
+- ``state_tready`` is registered and backed by a two-entry skid buffer. It falls when the predictor holds a candidate long enough to fill the skid, and after the last beat of every stripe. It rises again once the stripe's last measurement has transferred and, at a frame start, once the commit is pending and the update pipeline is empty (15 cycles after the last measurement). With its beat waiting, a stripe start transfers 4 ``core_clk`` edges after the previous stripe's last measurement, and a frame start whose commit is pending 20 edges after it.
 
 Measurement stream
 ~~~~~~~~~~~~~~~~~~
 
-The measurements of row ``q`` are accepted only once row ``q`` of the window is complete, that is once every state of source rows up to ``q + 3`` (up to the stripe's last row) has been predicted and resolved. In steady state the measurement stream runs about four rows and the predictor's latency behind the state stream. The DMA must be able to supply them at that offset.
+The measurements of row ``q`` are accepted only once row ``q`` of the window is complete, that is once every state of source rows up to ``q + REACH`` (up to the stripe's last row) has been predicted and resolved. In steady state the measurement stream runs about ``REACH + 1`` rows and the predictor's latency behind the state stream. The DMA must be able to supply them at that offset.
 
 Posterior stream
 ~~~~~~~~~~~~~~~~
 
-One posterior leaves for every measurement, in the same order. With ``post_tready`` held high, the posterior of a measurement transfers exactly 15 ``core_clk`` edges after the measurement, for every cell. ``post_tvalid`` and ``post_tdata`` hold while ``post_tready`` is low. The posteriors sit in an output queue, and ``meas_tready`` is held low while the queue could not take every beat already in flight, so back-pressure on the posterior port holds the measurement port.
+One posterior leaves for every measurement, in the same order. With ``post_tready`` held high and no earlier posterior waiting in the output queue, the posterior of a measurement transfers exactly 15 ``core_clk`` edges after the measurement, for every cell. Otherwise it leaves behind the posteriors ahead of it. ``post_tvalid`` and ``post_tdata`` hold while ``post_tready`` is low. The posteriors sit in an output queue, and ``meas_tready`` is held low while the queue could not take every beat already in flight, so back-pressure on the posterior port holds the measurement port.
 
 Throughput
 ~~~~~~~~~~
 
-With both input streams valid in every cycle and ``post_tready`` high, one posterior leaves per cycle from the first to the last posterior of each stripe, for any motion within the splat reach and any collisions. A stripe start costs the drain of the previous stripe (the last four rows and the pipelines), and a frame start also costs the update pipeline's latency.
+With both input streams valid in every cycle and ``post_tready`` high, one posterior leaves per cycle from the first to the last posterior of each stripe, for any motion within the splat reach and any collisions. A stripe start costs the drain of the previous stripe (the last ``REACH + 1`` rows and the pipelines), and a frame start also costs the update pipeline's latency.
 
 Register ring
 -------------
@@ -92,13 +94,14 @@ bits   field   use
 
 A message for another node is forwarded unchanged. For a message to this node:
 
-- A read of a mapped address is forwarded with ``done`` set and the data word replaced by the register's value. A read of an unmapped address is forwarded unchanged.
-- A write to a writable address is performed and forwarded with ``done`` set. A write that is refused (a shadow write while a commit is pending, or a commit that is not allowed yet) or a write to a read-only or unmapped address is forwarded unchanged, with ``done`` clear.
+- A read of a mapped address is forwarded with ``done`` set and the data word replaced by the value that the register holds as the data word passes the node. A read of an unmapped address is forwarded unchanged.
+- A write to a writable address is performed and forwarded with ``done`` set. A write that is refused (a shadow write while a commit is pending, or a ``CONTROL`` write while a commit is not allowed) or a write to a read-only or unmapped address is forwarded unchanged, with ``done`` clear.
+- The node decides ``done`` at the header, before the data word arrives, so a write to ``CONTROL`` is refused while a commit is not allowed, whatever its bit 0. An accepted write to ``CONTROL`` with bit 0 clear changes nothing.
 
 Registers
 ~~~~~~~~~
 
-Unused bits read as 0 and are ignored on write. The shadow registers have no reset value and must be written before the first commit.
+Unused bits read as 0 and are ignored on write. The shadow registers have no reset value and must be written before the first commit. The snapshot and the counter copy have no reset value either, so the counter registers are undefined until the ring node sees the first frame start's acknowledge.
 
 ==========  ==============  ======  ================================================================
 address     name            access  contents
@@ -146,7 +149,7 @@ Coefficient swap
 Every frame needs its own committed coefficient set. The ring writes the shadow registers and then writes ``CONTROL`` bit 0, which sets the commit flag. A four-phase handshake then runs between the clocks.
 
 #. The commit flag is set. ``CONTROL`` bit 0 reads 1.
-#. The core sees the synchronised flag. When a frame start is at the head of the state stream and the update pipeline is empty, it swaps: it copies the shadow bank into the active bank, copies the counters into the snapshot and clears the counters. The frame start's first beat transfers 3 edges after the swap, and the acknowledge rises 10 edges after it unless a core reset comes first (Resets).
+#. The core sees the synchronised flag. When a frame start is at the head of the state stream and the update pipeline is empty, it swaps: it copies the shadow bank into the active bank, copies the counters into the snapshot and clears the counters. The frame start's first beat transfers 4 edges after the swap (3 for the first frame start after a core reset), and the acknowledge rises 11 edges after the swap unless a core reset comes first (Resets).
 #. The ring node sees the synchronised acknowledge, clears the flag and copies the snapshot into its read registers.
 #. The core sees the flag low and lowers its acknowledge. ``CONTROL`` bit 1 reads 0 again once the ring node sees it low. A core reset does not lower a raised acknowledge.
 
@@ -170,7 +173,7 @@ ring port open         a ring word is accepted from the 8th ``ring_clk`` edge af
 
 A core reset alone returns every core register to its reset state: streams, pipelines, window (cleared after the release), output queue and counters. The snapshot keeps its contents until the next swap reloads it, because clearing it could meet the ring's copy. The ring node is unaffected. The active coefficient set is marked absent, so the first frame after the reset starts only on a pending commit.
 
-A core reset near a frame start either leaves the commit pending or consumes it. The outcome depends only on the ``core_clk`` edge after which ``core_rst_n`` falls, counted from edge T at which the frame start's first beat transfers (the swap is at edge T - 3). The one-edge band between the two outcomes is the resolution of the reset synchroniser.
+A core reset near a frame start either leaves the commit pending or consumes it. The outcome depends only on the ``core_clk`` edge after which ``core_rst_n`` falls, counted from edge T at which the frame start's first beat transfers (the swap is at edge T - 4). For the first frame start after a core reset the swap is at T - 3, and every edge in the table is one later. The one-edge band between the two outcomes is the resolution of the reset synchroniser.
 
 ============================================  ===============================================================
 ``core_rst_n`` falls                          commit
@@ -182,9 +185,9 @@ after edge T + 5                              consumed. The acknowledge rises at
 
 A commit that the core has not swapped in stays pending, as does one whose frame start's beat was waiting at the port while the reset fell and never transferred. A core reset in no case withdraws a pending commit.
 
-A ring reset alone clears the ring node's message state, its commit flag and its view of the acknowledge. The shadow registers and the counter copy keep their contents. A commit that the core has not taken is withdrawn, so the next frame start waits for a new commit. Words on the ring during the reset are lost, and a message cut by it may be forwarded damaged. The core domain is unaffected, and a frame in progress completes.
+A ring reset alone clears the ring node's message state, its commit flag and its view of the acknowledge. The shadow registers and the counter copy keep their contents. The commit flag and the view of the acknowledge are cleared at the 6th ``ring_clk`` edge after ``ring_rst_n`` falls. The core sees the flag through a two-flop synchroniser, and a commit that it takes up to the 2nd ``core_clk`` edge after that ``ring_clk`` edge stands. Its snapshot is copied only if the acknowledge rises while the flag is still set and the ring node sees it by the 5th ``ring_clk`` edge. A commit that the core has not taken by the 2nd ``core_clk`` edge is withdrawn, so the next frame start waits for a new commit. The 3rd ``core_clk`` edge is a one-edge band in which either outcome is possible, by the resolution of the synchroniser. Words on the ring during the reset are lost, and a message cut by it may be forwarded damaged. The core domain is unaffected, and a frame in progress completes.
 
-Both resets together return the whole block to its reset state. They may be released in either order.
+Both resets together return every register that has a reset value to it. They may be released in either order.
 
 Every handshake output, ``post_tlast`` and ``post_tuser`` are known from the edge at which the port closes. ``post_tdata`` and ``ring_out_data`` have no reset and are undefined until the first posterior or ring word, and they must be read only while their valid is high.
 
@@ -195,7 +198,7 @@ Where requests meet
 requests                                           outcome
 =================================================  ==========================================================================
 two candidates to one window entry                 applied in source order. The later one wins if its disparity is greater or equal, and each one that meets an occupied entry is counted as a collision
-an update clear and a splat write to one entry     cannot meet. A splat to row ``t`` waits until the update has finished row ``t - 8``, and the bank's bypass orders the clear before any later write
+an update clear and a splat write to one entry     cannot meet. A splat to row ``t`` waits until the update has finished row ``t - WINDOW_ROWS``, and the bank's bypass orders the clear before any later write
 a shadow write and the frame-start swap            a shadow write while a commit is pending is refused (``done`` clear), so the swap copies a stable bank
 a commit and an acknowledge still high             the commit is refused until the seen acknowledge is low
 a counter read and the copy of a new snapshot      the read returns the value before the copy if both fall on one ``ring_clk`` edge

@@ -7,7 +7,7 @@ The block is time-shared across the front 8 MP stereo pair and two 3 MP surround
 
 The ports, registers, stream framing and reset behaviour are specified in the interface document (Hollyhock-KF interface). This document gives the arithmetic, the pipelines, the window schedule, the clocks and the floorplan. The Python reference model (``model/``) implements the arithmetic below exactly and is the reference for every bit of every posterior and counter.
 
-This document describes revision A1 (release 1.4) and states where revision A0 (release 1.3) differs. The model in ``model/`` is A0's, and A1 is checked against a patched copy of it (Revisions).
+This document describes revision B0 (release 2.0) and states where the earlier revisions A0 (release 1.3) and A1 (release 1.4) differ (Revisions).
 
 Numbers and rounding
 --------------------
@@ -241,6 +241,7 @@ Clocks, resets and test
 
 - ``core_clk`` is 889 ps at SS 0.63 V 100 C, with 27 ps setup and 8 ps hold uncertainty and 5% OCV. Hold is also checked at FF. ``ring_clk`` is 10 ns and asynchronous to ``core_clk``.
 - Every crossing is a synchronised flag or data qualified by one (interface document, Coefficient swap). Crossings are bounded by ``set_max_delay 889 -ignore_clock_latency`` with ``set_false_path -hold``.
+- ``kf_coeff`` raises its acknowledge 11 edges after a swap through a 9-stage delay line, which the synchroniser output of the core reset (the port reset) clears. A core reset that reaches the synchroniser in time thus cancels the acknowledge, so the commit stays pending, and the ring node never sees an acknowledge that the reset cuts short, because a raised acknowledge falls only after the commit flag. The delay is the shortest that keeps the commit for every core reset whose pin falls within three cycles after the frame start's first beat has transferred (interface document, Resets).
 - Each reset is asynchronous at its pin, synchronised into its own clock by ``kf_sync``, and distributed as a synchronous reset through a tree of registers, each driving at most 24 sinks. No flop has an asynchronous reset, so every flop can be a scan flop.
 - Port handshake registers close first and open last. They take the reset straight from the synchroniser when it asserts, and are released only after the last level of the reset tree has released. The interface document gives the edges.
 - Modes: ``func`` (both clocks at speed, ``scan_en`` and ``test_mode`` at 0) and ``shift`` (both clocks at 10 ns from one tester source, in phase, ``scan_en`` and ``test_mode`` at 1).
@@ -270,9 +271,11 @@ The trunk, centre and branch nets carry a double-width, double-spacing rule and 
 Revisions
 ---------
 
-Release 1.3 is revision A0, the base layers. Release 1.4 is revision A1, a metal-only fix on A0's base layers, built from spare cells. It makes two functional changes: a gate of 0 turns the gate off (Update), and the ring maps a read-only ``REVISION`` register at 0x02 that reads 16'h0001 (Hollyhock-KF interface, Registers). A0's RTL, model, cases and testbench stay as they are. A1's changes to them are patches applied to a copy, and the fix itself is a script on A0's final database.
+Release 2.0 is revision B0, new base layers laid out from its own RTL. Its ``REVISION`` register reads 16'h0010. It holds A1's two functional changes in its RTL, model and testbench, and changes what a core reset near a frame start does to a commit (Clocks, resets and test). A0 and A1 let the core reset clear the acknowledge, so a reset shortly after a swap could cut it into a pulse that the ring node caught or missed by the phase of the two clocks.
+
+Release 1.3 was revision A0, the base layers of A1. Release 1.4 was revision A1, a metal-only fix on A0's base layers, built from spare cells. It made two functional changes: a gate of 0 turns the gate off (Update), and the ring maps a read-only ``REVISION`` register at 0x02 that reads 16'h0001 (Hollyhock-KF interface, Registers). A1's RTL, model, bench and script changes are the patches in ``eco/a1/``, and the fix itself is a script on A0's final database. The patches and scripts run at commit 6b85b71 and no longer run in the build, since B0 holds the changes in its own sources. A1's fix was made as follows.
 
 - Gate off. ``kf_update`` tests its local copy of the gate (``gate_local``, 16 registers, static within a frame) for zero and ORs the result into the gate pass bit at stage 6 of its delay line, ``gate_pass[6] <= gate_pass[5] | (gate_local == 0)``. The term goes into the delay line because the stage-4 compare has the tight timing and the delay line has time to spare.
 - ``REVISION``. ``kf_ring_node`` gets a select register of its own, ``select[38]``, loaded at the header on the select registers' gated clock like ``select[0..37]``. In the data phase it is read into bit 0 of the read value, the only bit of 16'h0001 that is set.
 
-The select register is a spare flop. Its clock pin moves from the cluster's tie to the select registers' clock gate, and like every functional flop it is scanned. It joins scan chain 3 between two ring-clock flops, so on A1 chains 3, 8 and 9 hold 949 flops and the other nine 948. A0's scan, view and fanout scripts skip every ``spare_*`` flop by name. A1's copy of them counts a spare flop whose clock pin is no longer on its tie cell as a functional flop (Plan review, R14).
+The select register was a spare flop. Its clock pin moved from the cluster's tie to the select registers' clock gate, and like every functional flop it was scanned. It joined scan chain 3 between two ring-clock flops, so on A1 chains 3, 8 and 9 held 949 flops and the other nine 948. The scan, view and fanout scripts skip every ``spare_*`` flop by name, and A1's copy of them counted a spare flop whose clock pin was no longer on its tie cell as a functional flop (Plan review, R14). On B0 the select register and the gate-off term are ordinary logic, and every spare cell is free.

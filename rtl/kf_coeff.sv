@@ -72,10 +72,10 @@ module kf_coeff #(
   end
 
   // ACKNOWLEDGE
-  // The acknowledge rises ACKNOWLEDGE_DELAY edges after the swap, and only if the core reset has not reached
+  // The acknowledge rises ACKNOWLEDGE_DELAY + 2 edges after the swap, and only if the core reset has not reached
   // its synchroniser by then. An earlier reset cancels it, so the commit stays pending. A raised acknowledge
   // is not cleared by the core reset and falls only after the flag, so the ring node never sees a cut pulse.
-  localparam int ACKNOWLEDGE_DELAY = 8;
+  localparam int ACKNOWLEDGE_DELAY = 9;
 
   logic [ACKNOWLEDGE_DELAY-1:0] taken;
 
