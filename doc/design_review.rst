@@ -1,7 +1,7 @@
 Plan review
 ===========
 
-The plan and the sign-off limits were reviewed before design work by readers who had only the requirements and the plan. A second reading of the plan added R9 to R11, and the review of revision A1 (release 1.4), a metal-only change on A0's base layers (Hollyhock-KF specification, Revisions), added R12 to R16. Release 1.4's record of A1 gave R17 to R21, and the rework's first clean run (a1-6) gave R22 to R24. The rework is not released yet, and the rows say which fixes a1-6 showed to work. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it. Bench runs are named as ``signoff`` names them.
+The plan and the sign-off limits were reviewed before design work by readers who had only the requirements and the plan. A second reading of the plan added R9 to R11, and the review of revision A1 (release 1.4), a metal-only change on A0's base layers (Hollyhock-KF specification, Revisions), added R12 to R16. Release 1.4's record of A1 gave R17 to R21, and the rework's first clean run (a1-6) gave R22 to R24. The rework was not released, and the rows say which fixes a1-6 showed to work. Revision B0's change to the commit handshake across a core reset gave R25, and its review by a reader who had no part in it R26 to R28. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it. Bench runs are named as ``signoff`` names them.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,23 @@ The plan and the sign-off limits were reviewed before design work by readers who
      - medium
      - A1's copy of the scan netlist's trace and of the views' trace passes an XOR2 or XNOR2 with exactly one input on a tie cell, inverting for an XNOR2 on a low tie (b90d5c6).
      - ``make a1_checks`` on a1-6's database at b90d5c6: scan shift 13 of 13, chain 3 at 949 flops and 950 inversions
+   * - R25
+     - A core reset that falls within a few cycles after a swap, or while a frame start waits at the state port, consumes the pending commit in some tries and not in others, by the phase of the two clocks. The reset tree's leaf clears the acknowledge about five edges after the pin, cutting it into a pulse that the ring node's synchroniser catches or misses, and the scheduler can still swap for a frame start whose port has already closed.
+     - high
+     - The acknowledge rises 11 edges after the swap through a delay line that the core reset's synchroniser output clears, and a raised acknowledge falls only after the commit flag, never by the core reset. The interface gives the outcome by the edge after which ``core_rst_n`` falls (Resets).
+     - ``test=reset_core``: resets aimed at each edge from T - 6 to T + 7 of a first frame start after a reset, and 14 to 25 edges after the last measurement of a stripe with the next frame start waiting. It fails on A1's handshake with 10 errors (runs/core_reset_commit.rst)
+   * - R26
+     - A frame start that follows a stripe transfers 4 edges after its swap, not 3, because the previous stripe's ``port_done`` holds the port closed through the set-up cycle. With the acknowledge at 10 edges, a reset falling 3 cycles after such a transfer fell in the synchroniser's band, against the table and the case that must keep the commit.
+     - medium
+     - The acknowledge rises 11 edges after the swap, and the interface gives the edges for both kinds of frame start.
+     - ``test=reset_core`` (frame 1 trials)
+   * - R27
+     - The reset run's core reset after a commit accepted either outcome. A delay line cleared by the leaf reset, or an acknowledge at 3 edges, passed every run.
+     - medium
+     - The run checks ``CONTROL``, the snapshot copy and whether the first frame after the reset waits, against the interface's table.
+     - both cases fail ``test=reset_core`` (4 and 10 errors)
+   * - R28
+     - A ring reset that clears the flag after a swap but before the acknowledge rises leaves the frame running on the new set with no counter copy, which the interface did not state.
+     - low
+     - The interface's ring reset paragraph gives the edges at which a commit stands or is withdrawn, and when its snapshot is copied.
+     - not tested by a run of its own. Edges measured with a probe bench outside the repository

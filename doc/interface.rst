@@ -178,12 +178,14 @@ A core reset near a frame start either leaves the commit pending or consumes it.
 ============================================  ===============================================================
 ``core_rst_n`` falls                          commit
 ============================================  ===============================================================
-before edge T + 4, or before T                stays pending. ``CONTROL`` reads 1 after the reset, the ring node copies no snapshot, and the first frame after the reset takes the same set without a new commit
+before edge T + 4                             stays pending. ``CONTROL`` reads 1 after the reset, the ring node copies no snapshot, and the first frame after the reset takes the same set without a new commit
 between edges T + 4 and T + 5                 stays pending or is consumed
 after edge T + 5                              consumed. The acknowledge rises at edge T + 7 and the handshake completes. ``CONTROL`` reads 0 after it, and the first frame after the reset waits for a new commit
 ============================================  ===============================================================
 
 A commit that the core has not swapped in stays pending, as does one whose frame start's beat was waiting at the port while the reset fell and never transferred. A core reset in no case withdraws a pending commit.
+
+On A0 and A1 the core reset's leaves cleared the acknowledge, so a core reset within a few cycles after a swap either consumed the commit or left it pending by the phase of the two clocks.
 
 A ring reset alone clears the ring node's message state, its commit flag and its view of the acknowledge. The shadow registers and the counter copy keep their contents. The commit flag and the view of the acknowledge are cleared at the 6th ``ring_clk`` edge after ``ring_rst_n`` falls. The core sees the flag through a two-flop synchroniser, and a commit that it takes up to the 2nd ``core_clk`` edge after that ``ring_clk`` edge stands. Its snapshot is copied only if the acknowledge rises while the flag is still set and the ring node sees it by the 5th ``ring_clk`` edge. A commit that the core has not taken by the 2nd ``core_clk`` edge is withdrawn, so the next frame start waits for a new commit. The 3rd ``core_clk`` edge is a one-edge band in which either outcome is possible, by the resolution of the synchroniser. Words on the ring during the reset are lost, and a message cut by it may be forwarded damaged. The core domain is unaffected, and a frame in progress completes.
 

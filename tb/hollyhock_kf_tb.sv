@@ -260,6 +260,11 @@ module hollyhock_kf_tb;
   int stripe_beats      [0:STRIPE_LIMIT];
   int first_release_edge = 0;
   int last_post_edge = 0;
+  int core_restarts = 0;
+  int core_fall_edge = -1;          // edge after which core_rst_n last fell
+  int frame_start_edge = -1;        // edge at which the last frame start transferred
+  bit frame_start_first = 1'b0;     // that frame start was the first beat after a core reset
+  int restart_permit = 1;           // frame_permit given at a restart
 
   function automatic bit state_may_present(input int index);
     if (index >= beat_count)
@@ -396,6 +401,8 @@ module hollyhock_kf_tb;
       core_low_edges = 0;
       core_high_edges = core_high_edges + 1;
     end
+    if (core_low_edges == 1)
+      core_fall_edge = core_cycle - 1;
     restart = !core_rst_n && core_low_edges == 5;
     if (restart)
       judging = 1'b1;
@@ -428,6 +435,10 @@ module hollyhock_kf_tb;
           if (beat_kind[state_index] == 2'd3 && frames_commit_driven <= beat_frame[state_index])
             fail($sformatf("frame %0d started at the state port before its commit",
                            beat_frame[state_index]));
+          if (beat_kind[state_index] == 2'd3) begin
+            frame_start_edge = core_cycle;
+            frame_start_first = state_index == 0;
+          end
           state_index++;
         end
       end
@@ -454,7 +465,8 @@ module hollyhock_kf_tb;
     // ports in the first cycle after the release.
     if (restart) begin
       frames_commit_driven = restart_commits;
-      frame_permit = 1;
+      frame_permit = restart_permit;
+      core_restarts++;
       state_index = 0;
       meas_index = 0;
       post_index = 0;
@@ -725,7 +737,8 @@ module hollyhock_kf_tb;
   int          shadow_registers = 24;
   int          counter_registers = 12;
   int          shadow_checks = 2;
-  int          core_iterations = 8;
+  int          core_iterations = 14;
+  int          frame_start_iterations = 12;
   int          both_iterations = 6;
   logic [15:0] shadow_value [0:23];
   bit          shadow_known = 1'b0;
@@ -1192,7 +1205,9 @@ module hollyhock_kf_tb;
   `OPERATION_0(check_pending_refusals)
   `OPERATION_0(check_counter_copy)
   `OPERATION_1(ring_open, real, offset_ns)
-  `OPERATION_1(core_reset_after_commit, real, delay_ns)
+  `OPERATION_1(core_reset_after_commit, int, offset)
+  `OPERATION_1(core_reset_at_frame_start, int, delay)
+  `OPERATION_1(core_reset_outcome, int, frame)
   `OPERATION_1(core_reset_midstream, int, limit)
   `OPERATION_2(both_reset_after_commit, int, steps, int, release_order)
 
@@ -1251,38 +1266,195 @@ module hollyhock_kf_tb;
     finish_case();
   endtask
 
-  // Core reset at a swept delay after frame 0's commit
-  task automatic core_reset_after_commit_body(input real delay_ns);
-    logic [15:0] value;
-    string outcome;
-    int resets;
+  // CORE RESET NEAR A FRAME START
+  // Offsets count from edge T, at which the frame start's first beat transfers, and the
+  // pin falls inside the cycle after edge T + offset. A fall before T can only be aimed,
+  // from the edges between the commit and T in the last trial that reached T.
+  int commit_edge = -1;              // core_cycle at the ring_clk edge after the commit's data word
+  int commit_to_start = -1;
+  int aimed_offset = 0;
+  int offset_trials [0:13];          // trials by offset, T - 6 to T + 7
+
+  task automatic core_reset_in_cycle();
+    #(real'(draw_range(STREAM_PLAN, 20, 860)) / 1000.0);
+    core_reset_pulse(16.0 * core_period_ns + 0.001);
+  endtask
+
+  // Frame 0's beat waits at the port for its commit
+  task automatic core_reset_after_commit_body(input int offset);
+    int restarts;
+    int measured;
     prepare_frame_zero();
-    restart_bookkeeping(1);
-    resets = core_resets + 1;
+    for (int index = 0; index < counter_registers; index++)
+      ring_read(ADDRESS_COUNTER + 8'(index), counter_copy[index]);
+    counter_copy_known = 1'b1;
+    counters_stable = 1'b0;
+    restart_commits = 0;
+    restart_permit = 0;
+    extra_wait[0] = 1;
+    frame_start_edge = -1;
+    aimed_offset = offset;
+    restarts = core_restarts + 1;
+    ring_idle(draw_range(STREAM_PLAN, 0, 7));
+
     fork
       begin
+        int target;
         @(commit_driven);
-        #(delay_ns);
-        core_reset_pulse(16.0 * core_period_ns + 0.001);
+        @(posedge ring_clk);
+        @(posedge ring_clk);
+        commit_edge = core_cycle;
+        if (offset >= 0 || commit_to_start < 0) begin
+          wait (frame_start_edge >= 0);
+          target = frame_start_edge + offset;
+        end else begin
+          target = commit_edge + commit_to_start + offset;
+        end
+        wait (core_cycle >= target);
+        core_reset_in_cycle();
       end
     join_none
     commit_frame(0);
-    while (core_resets < resets || !core_rst_n)
+    while (core_restarts < restarts)
       ring_idle(1);
-    ring_idle(4);
-    read_control(value);
-    while (value[1])
-      read_control(value);
-    outcome = value[0] ? "still pending" : "taken before the reset";
-    $display("RESET core %0.3f ns after frame 0's commit was driven: commit %s", delay_ns, outcome);
-    if (value[0]) begin
-      commit_outstanding = 1'b1;
-      extra_wait[0] = 0;
-      await_ack(0, 1'b0);
+
+    if (frame_start_edge >= 0) begin
+      measured = frame_start_edge - commit_edge;
+      if (commit_to_start >= 0 && measured != commit_to_start)
+        $display("NOTE frame start %0d core_clk edges after the commit, %0d in the trial before",
+                 measured, commit_to_start);
+      commit_to_start = measured;
+    end
+    core_reset_outcome(0);
+  endtask
+
+  // Frame 1's beat waits at the port behind frame 0's last measurement, with its commit
+  // pending. The commit carries frame 0's set, so a commit left pending serves frame 0
+  // after the reset.
+  task automatic core_reset_at_frame_start_body(input int delay);
+    int restarts;
+    while (post_index < frame_first[1] - 2000)
+      idle_or_noise();
+    if (shadow_frame != 0)
+      load_shadow(0);
+    commit_frame(1);
+    check_pending_refusals();
+    restart_commits = 0;
+    restart_permit = 0;
+    extra_wait[1] = 0;
+    frame_start_edge = -1;
+    aimed_offset = 100;
+    restarts = core_restarts + 1;
+    frame_permit = 2;
+
+    fork
+      begin
+        int target;
+        wait (meas_index >= frame_first[1]);
+        target = meas_edge[frame_first[1] - 1] + delay;
+        wait (core_cycle >= target);
+        core_reset_in_cycle();
+      end
+    join_none
+    while (core_restarts < restarts)
+      ring_idle(1);
+
+    $display("RESET core %0d core_clk edges after frame 0's last measurement", core_fall_edge -
+             meas_edge[frame_first[1] - 1]);
+    core_reset_outcome(1);
+  endtask
+
+  // The table of the commit's outcome, then the first frame after the reset. Frame 0's
+  // beat is held until CONTROL has been read, because its own swap would clear the flag.
+  task automatic core_reset_outcome_body(input int frame);
+    logic [15:0] value;
+    logic [15:0] counter;
+    int offset;
+    int expected;
+    int reads;
+    int target;
+    int late;
+    bit pending;
+    string place;
+    string outcome;
+    string names [0:2];
+    names = '{"consumed", "pending", "pending or consumed"};
+
+    if (frame_start_edge >= 0) begin
+      offset = core_fall_edge - frame_start_edge;
+      place = $sformatf("after edge T%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
     end else begin
-      frames_commit_driven = 0;
+      offset = aimed_offset;
+      if (aimed_offset < 100)
+        place = $sformatf("after edge T-%0d (aimed, no transfer)", -offset);
+      else
+        place = "with no transfer";
+    end
+    // The first frame start after a core reset swaps at T - 3, not T - 4, so its edges are one later
+    late = frame_start_first;
+    expected = frame_start_edge < 0 || offset < 4 + late ? 1 : offset == 4 + late ? 2 : 0;
+    if (frame == 0 && offset >= -6 && offset <= 7)
+      offset_trials[offset + 6]++;
+
+    while (!core_rst_n || core_high_edges <= 128)
+      ring_idle(1);
+    read_control(value);
+    pending = value[0];
+    outcome = names[pending];
+    $display("RESET core %s of frame %0d's start: CONTROL %h, commit %s, expected %s",
+             place, frame, value, outcome, names[expected]);
+    if (expected < 2 && pending != expected[0])
+      fail($sformatf("core reset %s of frame %0d's start: commit %s, expected %s", place, frame,
+                     outcome, names[expected]));
+    reads = 0;
+    while (value[1] && reads < 16) begin
+      ring_idle(1);
+      read_control(value);
+      reads++;
+    end
+    if (value[1])
+      fail($sformatf("CONTROL read %h: acknowledge still seen long after a core reset", value));
+    if (value[0] != pending)
+      fail($sformatf("CONTROL read %h after a core reset, bit 0 was %0d", value, pending));
+    control_settled = !pending;
+    restart_permit = 1;
+
+    if (pending) begin
+      // No snapshot copied
+      for (int index = 0; index < counter_registers; index++) begin
+        ring_read(ADDRESS_COUNTER + 8'(index), counter);
+        if (counter_copy_known && counter !== counter_copy[index])
+          fail($sformatf("counter %h read %h after a core reset left the commit pending, expected %h kept",
+                         ADDRESS_COUNTER + 8'(index), counter, counter_copy[index]));
+      end
+      commit_outstanding = 1'b1;
+      frames_commit_driven = 1;
+      extra_wait[0] = 0;
+      frame_permit = 1;
+      target = core_cycle + 200;
+      while (state_index == 0 && core_cycle < target)
+        ring_idle(1);
+      if (state_index == 0) begin
+        fail("frame 0 not admitted on the commit that the core reset left pending");
+        finish_run("frame start not admitted");
+      end
+      await_ack(0, 1'b0);
+
+      // Two rows of posteriors on the same set
+      while (post_index < 256)
+        idle_or_noise();
+    end else begin
+      // Handshake completed, so the consumed swap's snapshot was copied
       commit_outstanding = 1'b0;
+      check_counters(frame, 1'b0);
+      frames_commit_driven = 0;
       extra_wait[0] = 1;
+      frame_permit = 1;
+      wait_core_cycles(300);
+      if (state_index != 0)
+        fail("frame 0 started after the core reset consumed the commit, without a new commit");
+      commit_frame(0);
+      await_ack(0, 1'b0);
     end
   endtask
 
@@ -1324,16 +1496,53 @@ module hollyhock_kf_tb;
   endtask
 
   task automatic run_reset_core();
-    real delay_ns;
+    int offsets [0:13];
+    int delays [0:11];
+    int pick;
+    int swap;
+
+    // Offsets in random order, the first at or after T so that it calibrates the aim
+    for (int index = 0; index < 14; index++)
+      offsets[index] = index - 6;
+    for (int index = 0; index < 12; index++)
+      delays[index] = 14 + index;
+    for (int index = 13; index > 0; index--) begin
+      pick = draw_range(STREAM_PLAN, 0, index);
+      swap = offsets[index];
+      offsets[index] = offsets[pick];
+      offsets[pick] = swap;
+    end
+    for (int index = 11; index > 0; index--) begin
+      pick = draw_range(STREAM_PLAN, 0, index);
+      swap = delays[index];
+      delays[index] = delays[pick];
+      delays[pick] = swap;
+    end
+    pick = 0;
+    while (offsets[pick] < 0)
+      pick++;
+    swap = offsets[0];
+    offsets[0] = offsets[pick];
+    offsets[pick] = swap;
+    for (int index = 0; index < 14; index++)
+      offset_trials[index] = 0;
+
     power_up_normal();
     await_ack(0, 1'b0);
     core_reset_midstream(frame_first[1] + 2000);
     for (int iteration = 0; iteration < core_iterations; iteration++) begin
-      delay_ns = 9.0 * real'(iteration) + real'(draw_range(STREAM_PLAN, 0, 8000)) / 1000.0;
-      core_reset_after_commit(delay_ns);
-      if (frames_commit_driven == 1 && iteration < 7)
+      core_reset_after_commit(offsets[iteration]);
+      if (iteration < frame_start_iterations) begin
+        core_reset_at_frame_start(delays[iteration]);
+        core_reset_midstream(1000);
+      end else begin
         core_reset_midstream(frame_first[1] + 1500);
+      end
     end
+    for (int index = 0; index < 14; index++)
+      if (offset_trials[index] == 0)
+        fail($sformatf("no core reset fell after edge T%s%0d of a frame start", index < 6 ? "-" : "+",
+                       index < 6 ? 6 - index : index - 6));
     run_deferred(frames_commit_driven != 1);
   endtask
 
