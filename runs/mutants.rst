@@ -21,3 +21,8 @@ survivor                                                  why no input shows it
 =======================================================  ============================================================
 
 Not run: gate-level simulation, whose runs are longer on the larger ``drops`` case.
+
+Revision B0
+-----------
+
+On B0's sources (ec3fd7f: the acknowledge delay line in ``kf_coeff`` and the new ``reset_core`` trials), ``signoff run --only lock,design,bench,coverage,mutants -j 4`` caught 26 of 30 and 18 of 20 in 577 s, with coverage at 3 of 3. The survivors are ``rate_sum[5]``, ``y_shifted[5]`` and ``available_stay[4]`` of the table above and ``normalized[77]`` (runs/idle_registers.rst) in the draw over all modules, and ``phase == SETUP`` and ``~acknowledge`` in ``commit_pending`` of the table above in the control draw. The ``~acknowledge`` term still matters only while the acknowledge is high and the flag not yet seen low, about 25 to 40 cycles from the 11th edge after a swap, and the next frame start comes at least 144 cycles after it.
