@@ -991,13 +991,13 @@ module hollyhock_kf_tb;
     ring_open(offset_ns + 0.001);
   endtask
 
-  task automatic check_counter_copy_body();
+  task automatic check_counter_copy_body(input string after);
     logic [15:0] value;
     for (int index = 0; index < counter_registers; index++) begin
       ring_read(ADDRESS_COUNTER + 8'(index), value);
       if (counter_copy_known && value !== counter_copy[index])
-        fail($sformatf("counter %h read %h after a ring reset, expected the copy %h kept",
-                       ADDRESS_COUNTER + 8'(index), value, counter_copy[index]));
+        fail($sformatf("counter %h read %h after %s, expected the copy %h kept",
+                       ADDRESS_COUNTER + 8'(index), value, after, counter_copy[index]));
     end
   endtask
 
@@ -1203,7 +1203,7 @@ module hollyhock_kf_tb;
   `OPERATION_1(commit_late, int, frame)
   `OPERATION_0(settle_control)
   `OPERATION_0(check_pending_refusals)
-  `OPERATION_0(check_counter_copy)
+  `OPERATION_1(check_counter_copy, string, after)
   `OPERATION_1(ring_open, real, offset_ns)
   `OPERATION_1(core_reset_after_commit, int, offset)
   `OPERATION_1(core_reset_at_frame_start, int, delay)
@@ -1368,7 +1368,6 @@ module hollyhock_kf_tb;
   // beat is held until CONTROL has been read, because its own swap would clear the flag.
   task automatic core_reset_outcome_body(input int frame);
     logic [15:0] value;
-    logic [15:0] counter;
     int offset;
     int expected;
     int reads;
@@ -1421,12 +1420,7 @@ module hollyhock_kf_tb;
 
     if (pending) begin
       // No snapshot copied
-      for (int index = 0; index < counter_registers; index++) begin
-        ring_read(ADDRESS_COUNTER + 8'(index), counter);
-        if (counter_copy_known && counter !== counter_copy[index])
-          fail($sformatf("counter %h read %h after a core reset left the commit pending, expected %h kept",
-                         ADDRESS_COUNTER + 8'(index), counter, counter_copy[index]));
-      end
+      check_counter_copy_body("a core reset left the commit pending");
       commit_outstanding = 1'b1;
       frames_commit_driven = 1;
       extra_wait[0] = 0;
@@ -1609,7 +1603,7 @@ module hollyhock_kf_tb;
     if (state_index > frame_first[1])
       fail("frame 1 started before the test could withdraw its commit");
     ring_reset_pulse(real'(draw_range(STREAM_PLAN, 100, 4800)) / 1000.0, 1'b0, 0);
-    check_counter_copy();
+    check_counter_copy("a ring reset");
     frames_commit_driven = 1;
     frame_permit = 2;
     extra_wait[1] = 1;
