@@ -75,6 +75,37 @@ while {[gets $stream line] >= 0} {
 close $stream
 utl::report "Shift hold buffers: $shift_buffers"
 
+# CLOCK LEAVES
+# A leaf buffer that the tree builder leaves in an SRAM channel while its registers lie beyond the SRAM routes its
+# net round the macro, which placement estimates miss. On layout-17 the leaf of u_splat/candidate_clk stood 25 um
+# from its twelve registers, and eleven of their clock pins read up to 63.2 ps at TT against the 60 ps limit. Such
+# a wire-bound slew reads about the same at SS as at TT, so each leaf with a clock pin over 55 ps here, on routed
+# parasitics at SS, has its buffer moved to the centre of its sinks.
+set moved_leaves {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 55.0} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  dict set moved_leaves [$driver getName] $net
+}
+dict for {name net} $moved_leaves {
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr sinks
+  }
+  set driver [$block findInst $name]
+  $driver setLocation [expr {int($sum_x / $sinks)}] [expr {int($sum_y / $sinks)}]
+  $driver setPlacementStatus PLACED
+  utl::report "Clock leaf $name moved to the centre of its $sinks sinks"
+}
+
 # REPAIR
 # repair_design passes over nets held by case analysis, and the scan enable then keeps its slow edges, so the
 # test inputs are freed while it runs. Slews are held 5% under their limit, because every net is routed again
@@ -145,11 +176,12 @@ dict for {pin slack} $split_slacks {
 }
 utl::report "Endpoints under 10 ps behind split nets: [dict size $split_slacks], hold buffers added: $split_buffers"
 
-# PLACEMENT OF NEW AND RESIZED CELLS
-# Unchanged cells are locked, so only new and resized cells move.
+# PLACEMENT OF NEW, RESIZED AND MOVED CELLS
+# Unchanged cells are locked, so only new and resized cells and the moved clock leaves move.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[dict exists $moved_leaves $name]} continue
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
   } else {
