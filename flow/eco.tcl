@@ -79,11 +79,13 @@ utl::report "Shift hold buffers: $shift_buffers"
 # A leaf buffer that the tree builder leaves in an SRAM channel while its registers lie beyond the SRAM routes its
 # net round the macro, which placement estimates miss. On layout-17 the leaf of u_splat/candidate_clk stood 25 um
 # from its twelve registers, and eleven of their clock pins read up to 63.2 ps at TT against the 60 ps limit. Such
-# a wire-bound slew reads about the same at SS as at TT, so each leaf with a clock pin over 55 ps here, on routed
-# parasitics at SS, has its buffer moved to the centre of its sinks.
+# a wire-bound slew reads slightly higher at SS than at TT (65.0 ps), so each leaf with a clock pin over 60 ps here,
+# on routed parasitics at SS, has its buffer moved to the centre of its sinks. A move delays the leaf's clock by a
+# few ps, which this session's old parasitics do not show, so leaves within the limit are left alone: moving two
+# broadcast_clk leaves at 58.7 and 56.9 ps as well (layout-18) cost up to 8.2 ps of hold at their registers.
 set moved_leaves {}
 foreach pin [sta::all_registers -clock_pins] {
-  if {[get_property $pin slew_max] <= 55.0} continue
+  if {[get_property $pin slew_max] <= 60.0} continue
   set net [[sta::sta_to_db_pin $pin] getNet]
   set driver [[$net getFirstOutput] getInst]
   if {![string match BUF* [[$driver getMaster] getName]]} continue
