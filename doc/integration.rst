@@ -3,7 +3,7 @@ Hollyhock-KF integration notes
 
 ``hollyhock_kf`` is one flat hard macro in ASAP7. It runs ``core_clk`` at 1.125 GHz (889 ps at SS) and the register ring on ``ring_clk`` at 100 MHz, and it contains eight ``fakeregfile_128x64`` SRAMs in a band along its south edge. These notes give what chip integration needs to place, supply, clock, time and test it. The behaviour at the ports is specified in the Hollyhock-KF interface document, and the design in the Hollyhock-KF specification.
 
-Release 1.4 is revision A1 of the block: release 1.3's base layers (revision A0) with a fix in metal only. Its LEF is byte-identical to releases 1.3 and 1.2, and what changes for the SoC is listed under Revision A1 below. Figures come from layout-14, the run of record of release 1.3, and its views, unless a run is named. The metal fix leaves the placement, the clock tree above the leaves and every port path as they were, and A1's own figures are named where they differ.
+Release 2.0 is revision B0 of the block, new base layers laid out from its own RTL. Its LEF is byte-identical to releases 1.2 to 1.4, and what changes for the SoC is listed under Revisions below. Figures come from layout-20, the run of record of release 2.0, and its views, unless a run is named.
 
 Views
 -----
@@ -126,25 +126,25 @@ The block's grid ends in an M8 and M9 mesh whose M9 straps are its supply pins. 
      - 4.928, then every 21.6 um to 177.728
      - 1.6 um wide, y from 2.151 to 125.760 um
 
-Static IR drop was analysed with each SRAM at its own Liberty power plus 2.0 mW, about 8.2 mW each on the workload (65.5 mW for the eight). The block's power on the workload is 91.2 mW (signoff-L on layout-14). The limit is 2% per rail, measured from the M9 pins inward, so it is the block's share only, and the SoC's drop up to the pins adds to it. The block meets its share in signoff-L (1.07% VDD, 1.24% VSS).
+Static IR drop was analysed with each SRAM at its own Liberty power plus 2.0 mW, about 8.2 mW each on the workload (65.5 mW for the eight). The block's power on the workload is 91.0 mW (signoff-S on layout-20). The limit is 2% per rail, measured from the M9 pins inward, so it is the block's share only, and the SoC's drop up to the pins adds to it. The block meets its share in signoff-S (1.18% VDD, 1.26% VSS).
 
 Clocks
 ------
 
 ``core_clk`` enters on the west edge 6 um above the south-west corner, where the SoC's clock spine ends. Its tree has a root buffer at the pin, a trunk to the centre of the loads and one branch per quadrant. ``ring_clk`` enters on the east edge and has a tree of its own. The two clocks are asynchronous in functional mode.
 
-Insertion and skew over every sink, SRAM clock pins included, from ``make clock_report`` on the routed and extracted database of layout-14:
+Insertion and skew over every sink, SRAM clock pins included, from ``make clock_report`` on the routed and extracted database of layout-20:
 
 ==========  ======  ==========  ==========  ==========  ========
 clock       corner  min, ps     mean, ps    max, ps     skew, ps
 ==========  ======  ==========  ==========  ==========  ========
-core_clk    SS      240.3       270.8       298.0       57.7
-core_clk    FF      139.1       154.0       176.5       37.5
-ring_clk    SS      273.3       301.4       320.2       46.8
-ring_clk    FF      143.1       162.2       176.7       33.7
+core_clk    SS      234.9       275.8       296.0       61.1
+core_clk    FF      137.1       157.2       170.5       33.5
+ring_clk    SS      279.7       297.0       315.0       35.3
+ring_clk    FF      146.4       157.8       176.8       30.4
 ==========  ======  ==========  ==========  ==========  ========
 
-The limits are 350 ps insertion and 80 ps skew. A clock gate whose registers lie in more than one channel between the SRAMs has a copy in each channel, so no gated tree crosses a macro. The ring tree is delayed to arrive with the core tree, because both clocks come from one source in shift. The Liberty models carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin, for a clock tree tool to balance against (207.2 and 273.9 ps for ``core_clk`` at SS, 236.3 and 294.7 ps for ``ring_clk``, rising edges). These are lower than the figures above, partly because the models have no derates. We have not traced the rest of the difference.
+The limits are 350 ps insertion and 80 ps skew. A clock gate whose registers lie in more than one channel between the SRAMs has a copy in each channel, so no gated tree crosses a macro. The ring tree is delayed to arrive with the core tree, because both clocks come from one source in shift. The Liberty models carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin, for a clock tree tool to balance against (200.1 and 271.9 ps for ``core_clk`` at SS, 241.5 and 289.9 ps for ``ring_clk``, rising edges). These are lower than the figures above, partly because the models have no derates. We have not traced the rest of the difference.
 
 Port budgets
 ------------
@@ -162,42 +162,42 @@ Every port budget is an input or output delay counted from the mean clock arriva
    * - ``state_*`` and ``meas_*`` inputs, ``post_tready``
      - core_clk
      - 400 in
-     - +30.1
-     - +53.5
+     - +27.3
+     - +62.5
    * - ``post_*`` outputs, ``state_tready``, ``meas_tready``
      - core_clk
      - 445 out
-     - +209.2
-     - +164.9
+     - +214.5
+     - +158.7
    * - ``ring_in_*``
      - ring_clk
      - 4,000 in
-     - +5,722.9
-     - +5,773.6
+     - +5,665.0
+     - +5,703.6
    * - ``ring_out_*``
      - ring_clk
      - 4,000 out
-     - +5,772.2
-     - +5,724.1
+     - +5,766.0
+     - +5,728.4
    * - ``core_rst_n``, ``ring_rst_n``
      - own clock
      - 400 in, at most 889 to the synchroniser
-     - +169.9, +140.9
+     - +165.2, +146.7
      -
    * - ``scan_in``
      - core_clk
      - 400 in (4,000 in shift)
-     - +105.8
+     - +112.7
      -
    * - ``scan_out``
      - core_clk
      - 445 out (4,000 in shift)
-     - +125.4
+     - +169.5
      -
 
 The block slack is the worst over the group in the block's own session at SS, with extracted parasitics and the derates. The check slack is from the integration check on the Liberty model, which has no derates. Every input reaches its registers through a few gates at most, and every output leaves a register (Hollyhock-KF interface, Ports).
 
-Hold at the inputs is timed with 0 ps minimum input delay behind a BUFx2 driver, and it is met at FF with little to spare. The model sessions have no driver. In a session at FF without drivers, as the models are written, the worst hold slack at an input is -3.2 ps at ``ring_in_data[1]`` on layout-14, and +12.3 ps over the stream inputs. It was +3.8 ps on layout-10 and -3.6 ps at a stream input on layout-9. So the SoC's paths into the stream and ring inputs must be no faster than one BUFx2 stage. The block slacks in the table come from ``make port_slacks`` (``flow/port_slacks.tcl``) on layout-14's final database and the SPEF of its views, at SS with the functional constraints and their drivers, and the hold figures above from the same script at FF without the drivers.
+Hold at the inputs is timed with 0 ps minimum input delay behind a BUFx2 driver, and it is met at FF with little to spare. The model sessions have no driver. In a session at FF without drivers, as the models are written, the worst hold slack at an input is +3.9 ps at ``ring_in_data[10]`` on layout-20, and +13.5 ps over the stream inputs. It was -3.2 ps on layout-14 (release 1.3), +3.8 ps on layout-10 and -3.6 ps at a stream input on layout-9, so it moves with each layout. The SoC's paths into the stream and ring inputs must therefore be no faster than one BUFx2 stage. The block slacks in the table come from ``make port_slacks`` (``flow/port_slacks.tcl``) on layout-20's final database and the SPEF of its views, at SS with the functional constraints and their drivers, and the hold figures above from the same script at FF without the drivers.
 
 Resets
 ------
@@ -235,7 +235,7 @@ Note that OpenSTA passes no clock edge through a clock gate whose test enable is
 Scan chains
 -----------
 
-Full scan runs in 12 chains, chain N from ``scan_in[N]`` to ``scan_out[N]``. On A1, chains 3, 8 and 9 hold 949 flops and the others 948 each (11,379 in all). On A0 chain 3 held 948 (11,378 in all, layout-14; release 1.2 had 966 and 967, 11,594 in all), reordered by clock leaf after the clock tree. Chain 3 passes into the ring clock's flops and back through two lockup latches (``scan_lockup_0`` and ``scan_lockup_1``), each open while the launching clock is low, so shift works with both clocks in phase.
+Full scan runs in 12 chains, chain N from ``scan_in[N]`` to ``scan_out[N]``, reordered by clock leaf after the clock tree. Chains 0 and 10 hold 947 flops and the others 948 each (11,374 in all). Chain 3 passes into the ring clock's flops and back through two lockup latches (``scan_lockup_0`` and ``scan_lockup_1``), each open while the launching clock is low, so shift works with both clocks in phase.
 
 Each flop's SI takes the previous flop's QN, so the chains invert along their length. ``hollyhock_kf_scan_chains.txt`` gives, for each chain, a header line (chain, scan-in port, scan-out port, flop count, polarity at the scan-out port) and then every flop and latch in shift order with its polarity, which is ``true`` where the cell's input carries the bit as it entered at ``scan_in`` and ``inverted`` otherwise. Names are those of the DEF. ``make views`` traces the chains on the final database from each ``scan_in`` port through SI and QN, hold buffers and lockup latches, and fails if a chain branches, breaks or leaves a scan flop out.
 
@@ -298,7 +298,7 @@ Clock pins and scan
 
 The spare flops' clock pins are tied low with their other inputs, and the clock tree does not reach them. Every pipeline stage has its own clock gate, so a fix that uses a spare flop must connect its clock pin to the gated net of the stage it joins. A tree sink placed in advance would be on the wrong net. Tied, the spares cost no clock power and add no skew. The sign-off command accepts them so: crossings finds no register whose clock can switch without a clock of the SDC, equiv and structure pass with no entry for them, and the early constraint check passes.
 
-On A0 the spare flops are left off the scan chains, out of the register copies and out of the register fanout count. Each script finds them by name. ``make check`` reports them under ``scan_spares`` and fails if one is on a chain. The scan simulation leaves them out of its flop count, so a spare on a chain fails its cover line. The tree stage stops with FLW-86 if a chain passes through one. A fix that puts a spare flop to use patches these scripts in its own copy, so that a spare flop whose clock pin has left its tie counts as a functional flop (Revision A1).
+The spare flops are left off the scan chains, out of the register copies and out of the register fanout count. Each script finds them by name. ``make check`` reports them under ``scan_spares`` and fails if one is on a chain. The scan simulation leaves them out of its flop count, so a spare on a chain fails its cover line. The tree stage stops with FLW-86 if a chain passes through one. A fix that puts a spare flop to use must patch these scripts in its own copy, so that a spare flop whose clock pin has left its tie counts as a functional flop, as A1's fix did (``eco/a1/scripts.patch``).
 
 Finding and using them
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -311,7 +311,7 @@ What the models and GDS leave out
 ---------------------------------
 
 - The kit has only a typical Liberty view of ``fakeregfile_128x64``, so every corner's model uses it. The block's own constraints put a 10% derate on the SRAM's cells for this reason. Figures that rest on the SRAM's timing at SS and FF are estimates.
-- ``write_timing_model`` leaves out the constraints' derates (5% OCV and 10% on the SRAM). The margin that they take is measured at every port as the slack without derates less the slack with them, in the block's own session:
+- ``write_timing_model`` leaves out the constraints' derates (5% OCV and 10% on the SRAM). The margin that they take was measured on layout-14 (release 1.3) at every port as the slack without derates less the slack with them, in the block's own session, and was not measured again on B0:
 
   .. list-table::
      :header-rows: 1
@@ -354,23 +354,24 @@ Integration check
 - every Liberty file's pins against the LEF,
 - every stream and ring port at SS against its budget, with ``core_clk`` at 889 ps, 27 ps setup uncertainty and 5 fF on every output.
 
-The neighbouring registers are taken to be clocked within the macro's own clock tree paths: inputs are launched at the late end and outputs captured at the early end, which is more severe than the block's own reference at the mean. It prints a PASS or FAIL line per item and exits with an error on any failure. On layout-10 it passed all 20 items, with the worst port at +52.2 ps (``post_tready``), and on layout-14 all 21, with the worst port at +53.5 ps (``post_tready``) and 231 of 231 signal pins equal to the pin plan. It was seen to fail on a LEF with ``meas_tdata[0]`` moved to the west edge and on a Liberty file with the setup arc of ``state_tvalid`` raised by 500 ps. With the pin plan added, it passes 21 of 21 items on release 1.2's views and fails on a LEF with ``meas_tdata[0]`` moved by one track, also when the DEF is moved with it.
+The neighbouring registers are taken to be clocked within the macro's own clock tree paths: inputs are launched at the late end and outputs captured at the early end, which is more severe than the block's own reference at the mean. It prints a PASS or FAIL line per item and exits with an error on any failure. On layout-20 it passes all 21 items, with the worst port at +62.5 ps (``post_tready``) and 231 of 231 signal pins equal to the pin plan (layout-14: 21 of 21, +53.5 ps). It was seen to fail on a LEF with ``meas_tdata[0]`` moved to the west edge and on a Liberty file with the setup arc of ``state_tvalid`` raised by 500 ps. With the pin plan added, it passes 21 of 21 items on release 1.2's views and fails on a LEF with ``meas_tdata[0]`` moved by one track, also when the DEF is moved with it.
 
-Revision A1
------------
+Revisions
+---------
 
-Release 1.4 is a metal-only fix on release 1.3's base layers, built from 40 of the 1,170 spare cells (runs/a1_metal_fix.rst). No cell was added, removed, moved or resized, and the sign-off command's frozen check holds the placement, the base layers, the pins and the outline to release 1.3's. For the SoC:
+Release 2.0 is revision B0, laid out anew. For the SoC, against release 1.4 (revision A1):
 
-- Ring address 0x02 reads ``REVISION``, 16'h0001 on A1 (base layers A, metal revision 1). On A0 the address is unmapped, so a read comes back with ``done`` clear. A write to it is refused on both. Software tells the revisions apart by that read (Hollyhock-KF interface, Registers).
-- A ``GATE`` of 0 turns the gate off on A1: every measurement with confidence above 0 on an occupied entry updates its track, and ``GATE_FAIL`` does not count. On A0 it passed only a zero innovation (Hollyhock-KF interface, Gate).
-- The LEF is unchanged, byte for byte. The Liberty models are characterized again from A1's database and ``views/MANIFEST`` holds the sums of A1's other views. Release 1.3's manifest stays in ``views/a0/``, and A0's sign-off configuration compares a rebuild of A0 with it.
-- The GDS differs from release 1.3's on M1 to M7 and V1 to V6 only, 13 masks. M8, M9, V7, V8 and the base layers are release 1.3's.
-- Scan chain 3 gains one flop, the spare that holds the ``REVISION`` select, in its ring-clock part. It has 949 flops, and the scan chain file gives the new order. The spare sits on the ring clock's select leaf, so ``ring_clk`` has 658 sinks.
-- 1,130 spare cells remain free for a later fix. The fix drew on nine clusters around the update pipeline and the ring node, and the other 69 are untouched.
+- Ring address 0x02 reads ``REVISION`` 16'h0010 (base layers B, metal revision 0). A1 reads 16'h0001, and on A0 the address is unmapped, so a read comes back with ``done`` clear. A write to it is refused on every revision. Software tells the revisions apart by that read (Hollyhock-KF interface, Registers).
+- A core reset near a frame start keeps or consumes the pending commit by the edge at which ``core_rst_n`` falls (Resets above, and Hollyhock-KF interface, Resets). On A0 and A1 it depended on the phase of the two clocks.
+- The gate rule is A1's: a ``GATE`` of 0 turns the gate off (Hollyhock-KF interface, Gate).
+- The LEF is unchanged, byte for byte, and the pins are where release 1.2 put them. Every mask layer is new, and the Liberty models and the other views are characterized from B0's database.
+- The scan chains hold 947 and 948 flops, and every spare cell is free.
+
+Release 1.4 (revision A1) was a metal-only fix on release 1.3's base layers (revision A0), built from 40 spare cells (runs/a1_metal_fix.rst). Its scripts and patches are in ``eco/a1/`` and run at commit 6b85b71.
 
 Open items
 ----------
 
-No open item bears on integration. The one left open, the rtl check's random runs, is a fault of the sign-off command and is described in the README.
+No item is open. The rtl check's fault behind the register copies, open on releases 1.0 to 1.4, did not arise on B0 (README, Closed and open).
 
 Pin positions moved between releases 1.1 and 1.2, when they still followed the placement (``meas_tdata[0]`` from x 66.732 to 78.252 um, for example). From release 1.3 on they are fixed at release 1.2's positions (Outline and pins).

@@ -391,3 +391,47 @@ Each row is one run of the flow on the full design. WNS and TNS are setup at the
      - 5 (router, first round)
      - 13,553 (60%)
      - a1_metal_fix.rst
+   * - layout-17 (revision B0, first run)
+     - B0 (A1's changes and the acknowledge delay line in the RTL) of ec3fd7f, clean make signoff at 8 threads
+     - GDS, ECO, views and sign-off; clock pin slew failed (63.2 ps at TT on 11 pins of one leaf), rebuilt failed against release 1.4's views
+     - yes
+     - -69.0 (place), +3.7 (global route), +25.7 (sign-off)
+     - -1837.9 (place), 0
+     - +4.8 (sign-off, shift FF), +9.4 (func FF)
+     - 0
+     - 0 (router and deck)
+     - 13,520 (60%)
+     - signoff.rst
+   * - layout-18 (trial)
+     - as layout-17; b6487b7's final stage and ECO on layout-17's route in the same clone at 8 threads
+     - GDS and ECO; the flow's final timing read hold misses at FF in both modes (-8.2 ps, 15 endpoints behind two moved broadcast_clk leaves), stopped before sign-off
+     - yes
+     - -
+     - 0
+     - -8.2 (flow's final timing, FF)
+     - 0
+     - 0 (router)
+     - -
+     - signoff.rst
+   * - layout-19
+     - as layout-17; 740b88e's final stage and ECO on layout-17's route in the same clone at 6 threads
+     - GDS, ECO, views and sign-off; only rebuilt failed, against release 1.4's views
+     - yes
+     - +25.6 (sign-off)
+     - 0
+     - +4.4 (sign-off, shift FF), +8.2 (func FF)
+     - 0
+     - 0 (router and deck)
+     - 13,520 (60%)
+     - signoff.rst
+   * - layout-20 (release 2.0, run of record)
+     - B0 of 740b88e, clean make signoff at 8 threads
+     - GDS, ECO, views and sign-off; byte-identical to layout-19; only rebuilt failed, against release 1.4's views, which were then replaced by this build's
+     - yes
+     - -69.0 (place), +3.7 (global route), +25.6 (sign-off)
+     - -1837.9 (place), 0
+     - +4.4 (sign-off, shift FF), +8.2 (func FF)
+     - 0
+     - 0 (router and deck)
+     - 13,520 (60%)
+     - signoff.rst

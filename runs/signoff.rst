@@ -252,3 +252,51 @@ One clean ``make signoff`` of 3a92ce1 at 8 threads from a fresh clone into an em
 Signoff-O, A0's run, ended in ``SIGNOFF OPEN hollyhock_kf (not signed off): 28 passed; open: rtl``. Every figure equals signoff-L's and signoff-M's, ``rebuilt`` passed 2 of 2 against release 1.3's manifest, and the rtl item read the same 38 differences.
 
 Signoff-P, A1's run, ended in ``SIGNOFF FAIL hollyhock_kf_a1 (not signed off): 25 passed; failed: routing, drc, rebuilt, goals; open: rtl``. Frozen passed 16 of 16 with M6 to M9 and V5 to V8 held. Routing found 27 corner-spacing and end-of-line violations and the deck 6 corner-to-corner markers between rerouted nets and held neighbours, goals failed on setup in shift mode at SS (4.7524 against 4.7528 ns) and hold in func mode at SS (0.02307 against 0.023222 ns), and rebuilt found no views. The record of the rework, runs/a1_metal_fix.rst (Release 1.5 rework), has the figures and causes. No release run was made, since release 1.5 is not declared.
+
+Signoff-Q: revision B0, layout-17
+---------------------------------
+
+Layout-17 is ``make signoff`` at 8 threads from a fresh clone of ec3fd7f into an empty build folder, with no stage run by hand: B0's RTL, with A1's changes and the acknowledge delay line, laid out by release 1.4's flow. The build took 1 h 20 min and the whole script 1 h 55 min. Every own check passed (idle registers 0 of 10,415 flops, floorplan, fanout, SLVT 14.4%, insertion 235.0 to 295.2 ps and skew 60.2 ps at SS over 10,733 sinks, scan shift on 12 chains of 947 and 948 flops, reset 13 of 13, rtl_synth 7 of 7). Its ``signoff run`` ended in ``SIGNOFF FAIL hollyhock_kf (not signed off): 27 passed; failed: clocks, rebuilt``::
+
+    FAIL  rebuilt      1 of 5 items passed, 0 s
+            fail views/hollyhock_kf_ff.lib: 932 entries differ from build/flow/views/hollyhock_kf_ff.lib: ...
+            fail views/MANIFEST: differs from build/flow/views/MANIFEST
+    FAIL  clocks       14 of 16 items passed, 625 s
+            fail slew/func/TT: 63.242 ps (at most 60), u_splat/candidate_entry[28]$_DFF_P_/CLK; 11 of 11376 pins over
+            fail slew/shift/TT: 63.242 ps (at most 60), u_splat/candidate_entry[28]$_DFF_P_/CLK; 11 of 11376 pins over
+    PASS  rtl          6 of 6 items passed, 685 s
+
+``rebuilt`` compared release 1.4's Liberty and manifest. Its LEF item passed, so B0's LEF is byte-identical to release 1.4's. The rtl check proved all 11,468 registers, 87 outputs and 1,168 macro inputs equal to the RTL and ran no random item, so the fault behind the register copies did not arise. Setup was +25.7 ps (func, SS), hold +4.8 ps (shift, FF) and +9.4 ps (func, FF), IR 1.18% VDD and 1.26% VSS, power 91.0 mW, mutants 26 of 30 and 18 of 20.
+
+The eleven pins over the clock slew limit are registers of one leaf, ``clknet_3_0_0_u_splat/candidate_clk``, whose BUFx16f the tree builder left at (43.2, 30.6) um in the first SRAM channel while its 12 registers lie at x 15 to 22 um beyond the first SRAM. The tree stage splits leaves over 45 ps at SS on placement estimates, which do not see the route round the macro. Read on the final SPEF, the net's slew is 65.0 ps at SS and 63.2 ps at TT, so the wire sets it and the corner hardly does. Two ``u_splat/broadcast_clk`` leaves of the same kind read 58.7 and 56.9 ps at SS (57.7 and 55.5 ps at TT). The ECO now moves the buffer of each leaf with a clock pin over 55 ps at SS, on the parasitics it reads, to the centre of its sinks (b6487b7). A session on layout-17's final database with that step picked the three leaves and legalized each within 0.8 um of its centre.
+
+Layout-18 is b6487b7's final stage and ECO run again on layout-17's route in the same clone at 8 threads, its earlier stages kept because their inputs had not changed. The ECO moved the three leaves, and every register clock pin then read under 45 ps at TT on the final SPEF. But the two moved ``broadcast_clk`` leaves clock their registers a few ps later, which the ECO's old parasitics did not show, and the flow's final timing found hold misses at FF in both modes (``tns min -73.55``)::
+
+    u_splat/broadcast_entry[9]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  200.46  192.24   -8.22 (VIOLATED)
+    u_splat/broadcast_entry[2]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  200.43  193.14   -7.29 (VIOLATED)
+
+Fifteen endpoints missed, all ``broadcast_entry`` and ``bank_column`` registers fed from ``u_splat/u_skid/out_data``. Placement estimates read ``broadcast_entry[9]`` at +0.3 ps, so judging the moved leaves' endpoints on estimates, as the ECO does behind split nets, would not have caught them. The run was stopped before its ``signoff run``. The moved ``candidate_clk`` leaf left no hold slack under 3 ps at its own registers. Since the routed slew of these nets reads slightly higher at SS than at TT, the ECO now moves only leaves over 60 ps at SS, which catches every leaf that fails at TT and leaves the two broadcast leaves (57.7 and 55.5 ps at TT) where they are (740b88e).
+
+Signoff-R: layout-19
+--------------------
+
+Layout-19 is 740b88e's final stage and ECO run again on layout-17's route in the same clone, at 6 threads, with the later steps of ``make signoff``. The ECO moved the ``candidate_clk`` leaf alone, the flow's final timing read no setup or hold miss, and every own check passed (insertion 234.9 to 296.0 ps and skew 61.1 ps at SS over 10,733 sinks). Its ``signoff run`` ended in ``SIGNOFF FAIL hollyhock_kf (not signed off): 28 passed; failed: rebuilt``, because ``views/`` held release 1.4's Liberty and manifest. Clocks passed 16 of 16, with the worst clock pin at 56.4 ps at TT (``u_splat/broadcast_entry[45]``, one of the broadcast leaves left in place), and setup was +25.6 ps (func, SS), hold +4.4 ps (shift, FF) and +8.2 ps (func, FF), IR 1.18% VDD and 1.26% VSS, power 91.0 mW.
+
+==========================================  ==========================  ==========================
+figure                                      layout-17 (signoff-Q)       layout-19 (signoff-R)
+==========================================  ==========================  ==========================
+clock pin slew at TT, ps                    63.2 (11 pins over 60)      56.4
+setup, func SS, ps                          +25.7                       +25.6
+hold, shift FF and func FF, ps              +4.8, +9.4                  +4.4, +8.2
+clock skew over every sink, SS, ps          60.2                        61.1
+==========================================  ==========================  ==========================
+
+Signoff-S: layout-20, the run of record of release 2.0
+------------------------------------------------------
+
+Layout-20 is ``make signoff`` at 8 threads from a fresh clone of 740b88e into an empty build folder, with no stage run by hand, beside layout-19 and the trials. It took 1 h 37 min. Its script ended ``10 passed, 0 open, 1 failed``: every own check passed, and its ``signoff run`` ended in ``SIGNOFF FAIL hollyhock_kf (not signed off): 28 passed; failed: rebuilt``, because ``views/`` still held release 1.4's Liberty and manifest. Its final database, GDS, netlists, SPEF, SDC, scan chain order, LEF and Liberty are byte-identical to layout-19's, so every figure equals signoff-R's, and its views were committed from this build::
+
+    PASS  clocks       16 of 16 items passed, 493 s
+    PASS  rtl          6 of 6 items passed, 508 s
+    figures: ... synth_cells=66914 ... cell_area_um2=11170 wire_length_um=3.6585e+05 power_mw=91.042 period_ns=0.889 setup_slack_ns=0.025609 hold_slack_ns=0.004354 ...
+    SIGNOFF FAIL hollyhock_kf (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
