@@ -1,6 +1,25 @@
 Hollyhock-KF releases
 =====================
 
+Release 2.0
+-----------
+
+Release 2.0 of ``hollyhock_kf`` is revision B0, new base layers laid out from its own RTL. It is the build of commit 740b88e, run layout-20, with its views, record and picture committed at 1833a7c. It is signed off: the release run on its build ends in SIGNOFF PASS.
+
+- ``make signoff`` at 8 threads from a fresh clone of 740b88e into an empty build folder, with no stage run by hand. Its ``signoff run`` is signoff-S, which ended in SIGNOFF FAIL (28 passed; failed: rebuilt) because ``views/`` then held release 1.4's views. Every own check passed, and the build is byte-identical to layout-19's.
+- ``signoff run signoff/hollyhock_kf.toml --release`` on that build at 1833a7c: SIGNOFF PASS (30 passed; not applicable: frozen, antenna, levels, faults).
+
+Against release 1.4 (revision A1):
+
+- A core reset near a frame start keeps or consumes the pending coefficient commit by the edge at which ``core_rst_n`` falls, counted from the frame start's transfer, with a one-edge band at the reset synchroniser (Hollyhock-KF interface, Resets). On A0 and A1 the outcome depended on the phase of the two clocks. The acknowledge rises 11 edges after the swap, so ``CONTROL`` bit 0 clears about 8 ns later than on A1.
+- ``REVISION`` reads 16'h0010. The gate-off rule and the ``REVISION`` register are in the RTL, model, cases and bench, and A1's metal fix (``eco/a1/``) runs at 6b85b71 only.
+- The interface notes state the outcome where the text left it open (refused ``CONTROL`` writes, ``WAIT``, depth figures, registers without a reset value, latency after back-pressure, admission edges, the moment of a ring read, a ring reset's edges).
+- Every mask is new. The LEF is byte-identical to releases 1.2 to 1.4, and the Liberty models and other views come from B0's database.
+- Setup +25.6 ps (was +8.7), hold +4.4 ps at FF in shift mode and +8.2 ps in func (was +2.0 and +5.7), IR drop 1.18% VDD and 1.26% VSS (was 1.07% and 1.24%), core_clk insertion 234.9 to 296.0 ps and skew 61.1 ps at SS (was 240.3 to 298.0 and 57.7 ps), ring_clk 279.7 to 315.0 ps and 35.3 ps over 659 sinks, port skew 25.4 ps (was 26.1), clock pin slew 56.4 ps at TT (was 37.2), power 91.0 mW (was 91.1). The rtl check proves every register of the final netlist equal to the RTL and runs no random item.
+- The ECO moves the buffer of a clock leaf whose routed edge is over 60 ps at SS to the centre of its sinks (runs/signoff.rst, Signoff-Q).
+
+Open: nothing. ``signoff/pending`` has no row. The delivered views are as listed for release 1.0 below, from this build.
+
 Release 1.4
 -----------
 

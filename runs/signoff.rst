@@ -300,3 +300,5 @@ Layout-20 is ``make signoff`` at 8 threads from a fresh clone of 740b88e into an
     PASS  rtl          6 of 6 items passed, 508 s
     figures: ... synth_cells=66914 ... cell_area_um2=11170 wire_length_um=3.6585e+05 power_mw=91.042 period_ns=0.889 setup_slack_ns=0.025609 hold_slack_ns=0.004354 ...
     SIGNOFF FAIL hollyhock_kf (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
+
+The release run, ``signoff run signoff/hollyhock_kf.toml --release`` on layout-20's build at 1833a7c, where this build's views are committed, ended in ``SIGNOFF PASS hollyhock_kf: 30 passed; not applicable: frozen, antenna, levels, faults``. ``rebuilt`` passed 5 of 5 (LEF, three Liberty files and manifest). The same run on layout-19's build with the same views in its working tree had also ended in SIGNOFF PASS with 30 checks.
