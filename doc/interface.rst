@@ -171,7 +171,7 @@ core ports open        ``post_tvalid`` stays low and ``state_tready`` rises only
 ring port open         a ring word is accepted from the 8th ``ring_clk`` edge after ``ring_rst_n`` rises. Earlier words may be dropped, so a message must lie wholly before or wholly after the opening, and the initiator sends nothing from the 3rd to the 7th edge
 =====================  ===========================================================================
 
-A core reset alone returns every core register to its reset state: streams, pipelines, window (cleared after the release), output queue and counters. The snapshot keeps its contents until the next swap reloads it, because clearing it could meet the ring's copy. The ring node is unaffected. The active coefficient set is marked absent, so the first frame after the reset starts only on a pending commit.
+A core reset alone returns every core register but the snapshot and the acknowledge (Coefficient swap) to its reset state: streams, pipelines, window (cleared after the release), output queue and counters. The snapshot keeps its contents until the next swap reloads it, because clearing it could meet the ring's copy. The ring node is unaffected. The active coefficient set is marked absent, so the first frame after the reset starts only on a pending commit.
 
 A core reset near a frame start either leaves the commit pending or consumes it. The outcome depends only on the ``core_clk`` edge after which ``core_rst_n`` falls, counted from edge T at which the frame start's first beat transfers (the swap is at edge T - 4). For the first frame start after a core reset the swap is at T - 3, and every edge in the table is one later. The one-edge band between the two outcomes is the resolution of the reset synchroniser.
 
